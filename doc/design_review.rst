@@ -1,0 +1,116 @@
+==========================
+Hampi-CPD design review
+==========================
+
+The plan was reviewed twice before design work, each time by reviewers who had no part in it and who read only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. Nothing was run in either review. The table keeps each fault, its fix and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After a finished search both done toggles are 1. ``rst_n`` alone clears the core's toggle, the ``aclk`` side sees a change and raises ``irq`` with old results. ``aresetn`` alone likewise starts a search with reset configuration.
+     - serious
+     - Each reset is flopped into the other domain. While either is low, every toggle and copy is cleared in both domains. An AXI reset aborts a search by its level.
+     - bench ``core_reset``, ``axi_reset``, ``crossing_resets``
+   * - S2
+     - At the start of pass 2 the held products are the last ``W`` of pass 1, so every window is off by the end sum of pass 1. After power-up, unwritten delay-line words put X into the sum.
+     - serious
+     - Products are forced to zero while the pass sample count is below ``L``, and the sum is held clear until then.
+     - bench ``back_to_back``, four-state reset run
+   * - S3
+     - The shipped 2048x39 model ORs each write into the old word, so a bin that holds 5 and gets 3 stores 13.
+     - serious
+     - Our own models of both macros with plain writes.
+     - bench ``back_to_back``, ``periods40``
+   * - S4
+     - With no AXI traffic at power-up a gated register block never sees its synchronous reset, so ``irq`` stays unknown.
+     - serious
+     - ``hcpd_clock_gate`` is forced open while its domain's reset is low.
+     - four-state reset run
+   * - S5
+     - ``rst_n`` in mid-pass loses the search without notice, and a START written during the core reset is dropped with OKAY.
+     - serious
+     - Sticky LOST bit that can raise ``irq``. START during a core reset or while busy gets SLVERR.
+     - bench ``core_reset``
+   * - S6
+     - Pin access of the 2048x39 macros after a 90 degree rotation is not certain.
+     - serious
+     - Superseded by the second review's case 1. The macros stand upright and are never rotated by 90 degrees.
+     - floorplan check in CI
+   * - M1
+     - Reading the address being written gives 129 samples a stage, taps at 258 and 516.
+     - minor
+     - Write ``n mod 128``, read ``(n + 1) mod 128``.
+     - bench ``impulse``
+   * - M2
+     - Macro inputs need 63 ps of hold with derate and uncertainty against 30 to 45 ps of clock-to-output at FF.
+     - minor
+     - Hold buffers planned at about 216 macro pins, with room in the channels.
+     - FF hold in the first routed run
+   * - M3
+     - The stock 10 um halo does not fit the strip beside the 2048x39 band.
+     - minor
+     - 2 um halos and a channel of 10 to 15 um.
+     - floorplan check in CI
+   * - M4
+     - The ``aclk`` tree is 150 to 250 ps shorter than the ``clk`` tree, which costs hold on every ``aclk`` to ``clk`` bit at FF.
+     - minor
+     - ``aclk`` is padded at its root until its mean insertion is within 80 ps of ``clk``.
+     - clock tree script at SS and FF
+   * - M5
+     - A CONFIG write during a search changes the pass length under the core.
+     - minor
+     - The core copies the configuration at START.
+     - bench ``back_to_back``
+   * - M6
+     - The 19-bit bin saturation cannot be reached (40 x 8,191 = 327,640).
+     - minor
+     - The saturation stays, and the specification, coverage and mutant results give this reason.
+     - coverage and mutant exclusions
+   * - M7
+     - ``scan_out`` is tied low in the RTL and driven by the chains in the netlist.
+     - minor
+     - The scan ports are listed as inserted in the sign-off configuration.
+     - sign-off ``equiv`` and ``rtl``
+   * - M8
+     - ``st_*`` keep about 40 ps at 450 ps only if driven straight from a flop.
+     - minor
+     - ``st_*`` come from flops at the west edge.
+     - sign-off port timing
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2.1
+     - The plan rotates the 2048x39 macros by 90 degrees, which the fixed fin and gate direction of the process does not allow. Upright at ``N_HYP`` = 2 and 54%, the core of about 26,100 um2 is 153 um wide and 171 um tall, so the long side runs north-south.
+     - serious
+     - Macros are placed in R0, MX, MY or R180 only. We build ``N_HYP`` = 3, which the specification accepts, so the core is wide enough for the long side to run east-west with upright macros.
+     - floorplan check in CI, run record of the first placement
+   * - R2.2
+     - After one search the start toggle and its copy are both 1 and the register block's gate is closed. ``rst_n`` alone clears the core's copy, but the gated start toggle keeps 1, so the core starts a search that nobody asked for.
+     - serious
+     - Every crossing flop sits on the ungated clock, so it always sees both resets.
+     - bench ``crossing_resets``, ``core_reset``
+   * - R2.3
+     - Input budgets measured from an ideal launch at time 0 ignore the neighbours' clock latency, so about 300 ps of the input budget is optimistic.
+     - serious
+     - Port delays count from the mean clock arrival at the block's registers (``at_mean_arrival``), which is the latency that the top balances the neighbours to. The integration notes give that latency.
+     - sign-off ``sdc`` and ``clocks``

@@ -1,0 +1,233 @@
+=========================
+Hampi-CPD specification
+=========================
+
+Hampi-CPD finds OFDM symbol timing and the fractional carrier offset in a stored snapshot of two receive antennas, decimated to 7.68 Msps. The capture buffer replays the snapshot at one sample per core cycle. We correlate every sample with the sample one useful symbol earlier, sum the products over the cyclic prefix, and accumulate the magnitude of that sum into 3,840 lag bins that span 0.5 ms. After 1 to 40 periods the bin with the largest sum gives the symbol timing. A second replay sums the complex correlation at that bin, and its angle gives the carrier offset as a fraction of the subcarrier spacing.
+
+The block is one flat macro clocked at 983.04 MHz (``clk``) with an AXI4-Lite register port on ``aclk`` at 491.52 MHz. Ports and registers are listed in the interface description (Hampi-CPD interface). This document fixes the arithmetic, the sequence of a search, the resets, and the physical plan.
+
+Hypotheses
+==========
+
+A hypothesis is one numerology, with its useful symbol length ``L`` and its cyclic prefix ``W`` in samples at 7.68 Msps. The top parameter ``N_HYP`` sets how many are built. We build three (see Size and floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - numerology
+     - L
+     - W
+     - sum width
+     - magnitude shift ``s``
+   * - 0
+     - 15 kHz, normal CP
+     - 512
+     - 36
+     - 23
+     - 11
+   * - 1
+     - 30 kHz, normal CP
+     - 256
+     - 18
+     - 22
+     - 11
+   * - 2
+     - 15 kHz, extended CP (``N_HYP`` = 3 only)
+     - 512
+     - 128
+     - 24
+     - 13
+
+All three numerologies repeat their CP pattern every 3,840 samples (0.5 ms), including the long first CP of the normal-CP slots. A period is therefore 3,840 samples, and bin ``b`` (0 to 3,839) is a lag within it.
+
+The fill ``F`` is the largest ``L + W`` that is built: 548 with ``N_HYP`` = 2 and 640 with ``N_HYP`` = 3. It does not depend on which hypotheses are enabled.
+
+Search
+======
+
+A search is started by a START write and runs two passes over the same snapshot. Each pass is ``F + 3840 P`` samples long, where ``P`` is the pass length in periods (1 to 40). We number the samples of a pass ``n = 0, 1, ...`` from its pass-start sample. Samples ``n < F`` only fill the delay line and the sums. Sample ``n >= F`` lies in period ``p = (n - F) div 3840`` at bin ``b = (n - F) mod 3840``.
+
+Pass 1 accumulates the magnitude of every window into its bin and takes the peak bin of each hypothesis. Pass 2 accumulates the complex window sum at that peak bin over all periods. The angle of that sum is the offset result.
+
+Normal sequence
+---------------
+
+#. START copies the pass length ``P`` and the enabled hypotheses into the core. Register writes after START do not change the search.
+#. The core asserts ``st_ready`` with ``st_pass`` = 0. The capture buffer then sends the pass, starting with a sample that has ``smp_start`` set.
+#. ``st_ready`` falls. The pass runs for ``F + 3840 P`` samples with ``smp_valid`` high in every cycle.
+#. The core drains its pipeline, fixes the peak bins, and asserts ``st_ready`` with ``st_pass`` = 1.
+#. The second pass runs like the first.
+#. The core drains its pipeline, normalizes each complex sum and runs it through the CORDIC for the angle.
+#. The results are copied to the registers, DONE is set, and ``irq`` rises if enabled.
+
+``st_busy`` is high from the cycle after the core takes START until the results are handed over, or until an error or a reset ends the search.
+
+Search time
+-----------
+
+The search time is counted from the pass-start sample of pass 1 to the rising edge of ``irq``. With a source that starts each pass in the first cycle that ``st_ready`` allows, it is ``2 (F + 3840 P)`` cycles plus the two pipeline drains, the angle step and the hand-over to ``aclk``. The specification's limit is under 33,000 cycles for ``P`` = 4 and both normal-CP hypotheses. At ``N_HYP`` = 3 and ``P`` = 4 the passes take 32,000 cycles, so the drains, the angle step and the hand-over must take under 1,000 cycles together. We plan about 100.
+
+Sample stream
+-------------
+
+A pass begins in the first cycle in which ``smp_valid`` and ``smp_start`` are both high while ``st_ready`` is high. The stream has no back-pressure.
+
+- A cycle with ``smp_valid`` low inside a pass is a gap. It ends the search with GAP_ERROR.
+- ``smp_start`` high on any later sample of the pass ends the search with START_ERROR. ``smp_start`` with ``smp_valid`` low inside a pass counts as a gap.
+- Samples while the core is not in a pass, and the cycles after the last sample of a pass, are ignored.
+- An error ends the search at once. The results registers keep the previous search's values, and DONE is not set.
+
+Arithmetic
+==========
+
+Every narrowing rounds half up, that is ``round(v / 2^k) = (v + 2^(k-1)) >>> k`` with an arithmetic shift. Every accumulator saturates. Angles are phases, so the angle register and the final angle wrap modulo one turn.
+
+Input
+-----
+
+Each sample carries two antennas. Antenna ``a`` is ``x_a[n] = I + jQ`` with 12-bit two's complement parts.
+
+Correlation
+-----------
+
+For hypothesis ``h`` with lag ``L`` and each antenna:
+
+- ``pI = I[n] I[n-L] + Q[n] Q[n-L]`` and ``pQ = Q[n] I[n-L] - I[n] Q[n-L]``, which is ``x[n] conj(x[n-L])`` (25-bit signed).
+- Each part is rounded to 16 bits, ``r = (p + 256) >>> 9``, which lies in -16,384 to 16,384.
+- ``c_h[n] = r_0 + r_1`` over the two antennas, 17-bit signed.
+- ``c_h[n] = 0`` for ``n < L``. This keeps the previous pass and the unwritten delay line out of the sums.
+
+Hypothesis 2 uses the products of hypothesis 0, since both have ``L`` = 512.
+
+Moving sum
+----------
+
+``S_h[n] = c_h[n] + c_h[n-1] + ... + c_h[n-W+1]``, with ``c_h[k] = 0`` for ``k < L``. The RTL keeps a running sum ``S_h[n] = S_h[n-1] + (c_h[n] - c_h[n-W])`` that is cleared at the pass start and held clear while ``n < L``. The difference is formed one stage ahead, so the loop holds one two-operand add per part.
+
+The sum width is ``17 + ceil(log2 W)`` bits, and ``|S| <= 32768 W`` cannot overflow it. The running sum is exact and needs no saturation.
+
+Magnitude (pass 1)
+------------------
+
+The CORDIC takes ``S_h[n]`` sign-extended to 24 bits and works on 28-bit ``x`` and ``y`` with two guard bits.
+
+#. Pre-rotation. If ``S_I < 0``: ``x = -4 S_I``, ``y = -4 S_Q``, ``z = 32768``. Otherwise ``x = 4 S_I``, ``y = 4 S_Q``, ``z = 0``.
+#. Iterations ``i = 0`` to 13. If ``y >= 0``: ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``, ``z' = z + A_i``. Otherwise ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``, ``z' = z - A_i``.
+#. ``z`` is a 16-bit angle in units of 2^-16 turn and wraps.
+
+``A_i = round(atan(2^-i) 2^16 / 2 pi)``: 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+
+The magnitude is ``m_h[n] = (x + 2^(s-1)) >> s`` with the shift ``s`` of the hypotheses table. It carries the CORDIC gain of 1.6468. The largest legal input gives 5,366 for hypothesis 0 and 4,770 for hypothesis 2, so ``m`` always fits 13 bits unsigned and needs no saturation.
+
+Lag accumulation (pass 1)
+-------------------------
+
+For every sample ``n >= F`` and every enabled hypothesis:
+
+``B_h[b] = sat19((p == 0 ? 0 : B_h[b]) + m_h[n])``
+
+``sat19`` limits the sum to 524,287. Forty periods reach at most 40 x 8,191 = 327,640, so the saturation cannot be reached in legal use. It stays in the design as required, and the coverage and mutant results list it with this reason.
+
+Peak (pass 1)
+-------------
+
+Over the last period ``p = P - 1``, in bin order, the core keeps the largest ``B_h[b]`` after its update and its bin. A later bin replaces the held one only if its sum is strictly larger, so the lowest bin wins a tie. The results are PEAK_BIN and PEAK_VALUE.
+
+Offset sum (pass 2)
+-------------------
+
+For every sample ``n >= F`` whose bin is the peak bin of hypothesis ``h``:
+
+``T_h = sat30(T_h + S_h[n])`` for each part, where ``T_h`` is cleared at the start of pass 2 and ``sat30`` limits each part to -2^29 .. 2^29 - 1. The saturation cannot be reached in legal use (40 x 2^23 < 2^29).
+
+Angle
+-----
+
+``T_h`` is normalized to the CORDIC input. ``k`` is the smallest value in 0 to 7 for which ``T_I >>> k`` and ``T_Q >>> k`` both lie in -2^22 .. 2^22 - 1. Each part is then rounded, ``(T + 2^(k-1)) >>> k`` for ``k > 0``, and fed to the same CORDIC.
+
+A zero sum takes the ``y >= 0`` branch in every iteration, so its angle is the sum of all ``A_i`` (ANGLE 0x470). The rounding after normalization can give exactly 2^22, which still fits the 24-bit input.
+
+The angle is ``ANGLE = ((z + 8) >> 4) mod 4096``, a 12-bit two's complement fraction of one turn. For the lag ``L`` of each hypothesis the correlation turns by ``2 pi e`` for an offset of ``e`` subcarrier spacings, so ANGLE is ``e`` in units of 1/4096 of the hypothesis's own spacing, in -0.5 to 0.5.
+
+Disabled hypotheses
+-------------------
+
+A hypothesis that is not enabled at START has its units' clocks stopped for the search. Its result registers read zero after the search, with VALID low.
+
+Resets and clocks
+=================
+
+``aclk`` is ``clk`` divided by two at the chip top, and its rising edges coincide with every second rising edge of ``clk``. Both clocks are timed together and nothing is synchronized between them. Each side sees the other's events as toggles that it compares with its own copy.
+
+- START: ``hcpd_regs`` flips a start toggle and holds the copied configuration until the search ends. The core starts when the toggle differs from its own copy.
+- Done: the core flips a done toggle with the status and results held. ``hcpd_regs`` copies them when the toggle differs from its copy.
+- Each reset is also flopped into the other domain. While either reset is low, every toggle and copy is cleared in both domains, so a reset of one domain alone never creates an event.
+- The toggles, their copies and the flopped resets sit on ungated clocks. A unit's clock gate can then never keep a crossing flop from its reset.
+
+Both resets are synchronous and active low. Every clock gate is forced open while its domain's reset is low, so a reset reaches the flops behind an idle gate. The gate's latch adds one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``rst_n`` alone
+     - The search stops and ``st_*`` fall. The registers stay readable. If a search was running, LOST is set and ``irq`` rises if enabled. A START is refused with SLVERR while ``rst_n`` is low and in the first ``aclk`` cycle after it rises.
+   * - ``aresetn`` alone
+     - The registers and ``irq`` are cleared and no AXI channel accepts a transfer. A search in progress is aborted with no done event.
+   * - both
+     - Both domains return to their reset state.
+
+Minimum lengths. ``rst_n`` must be low for at least 4 ``clk`` cycles. This covers one cycle for the clock gate latch and one for the deepest reset flop, and makes sure that two ``aclk`` edges see it, the first to flop it and the second to clear the crossing on the ``aclk`` side. ``aresetn`` must be low for at least 2 ``aclk`` cycles (4 ``clk`` cycles) for the same reasons in the other direction. The datapath pipelines have no reset. They are flushed by the pass-start clear and by forcing the products to zero, so the reset length does not depend on their depth.
+
+Units
+=====
+
+One module a file. Each unit has its own clock gate ``hcpd_clock_gate`` (ICGx1 with its test enable on ``scan_en``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - storage
+   * - ``hcpd_ingress``
+     - input flops, pass start, gap and restart detection, sample count
+     - flops
+   * - ``hcpd_delay_line``
+     - four 128-sample stages in a chain, taps at 256 and 512
+     - 4 fakeregfile_128x64
+   * - ``hcpd_correlator``
+     - four complex multipliers over two stages, rounding, antenna sum
+     - flops
+   * - ``hcpd_moving_sum``
+     - running sums, products to subtract (hypothesis 2 in a fifth fakeregfile_128x64)
+     - flops, 1 fakeregfile_128x64
+   * - ``hcpd_cordic``
+     - one per hypothesis, one iteration per stage, magnitude and angle
+     - flops
+   * - ``hcpd_lag_accum``
+     - read-modify-write of the bin sums, banked even and odd
+     - 2 fakeram7_2048x39 per two hypotheses
+   * - ``hcpd_peak``
+     - running maximum over the last period
+     - flops
+   * - ``hcpd_offset_accum``
+     - complex sum at the peak bin, normalization
+     - flops
+   * - ``hcpd_sequencer``
+     - idle, pass 1, pass 2, angle, done; ``st_*``
+     - flops
+   * - ``hcpd_regs``
+     - AXI4-Lite slave, registers, crossing, ``irq``
+     - flops
+
+Memories
+--------
+
+A delay stage writes sample ``n`` at address ``n mod 128`` and reads address ``(n + 1) mod 128`` in the same cycle. The read data appears one cycle later, so each stage delays by exactly 128 samples when no flop stands between stages. Bits 63:48 are written as zero.
+
+The bin sums of hypotheses 0 and 1 share one 39-bit word (bits 18:0 and 37:19, bit 38 zero), and hypothesis 2 has a pair of its own (bits 18:0). Bin ``b`` lives in bank ``b mod 2`` at address ``b >> 1``. Sample ``n`` reads its bin from one bank and writes the sum back three cycles later, when that bank is idle because the other bank is being read.
+
+The shipped simulation models of both macros are unusable (the 128x64 has other ports and the 2048x39 ORs each write into the old word). We use our own models with plain writes, registered read data, X on a read that is not enabled, and X on a read of the address being written. Both macros have typical-only timing views, so their arcs get a 10% derate and every figure that rests on them is an estimate.

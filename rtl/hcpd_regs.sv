@@ -34,9 +34,9 @@ module hcpd_regs #(
   output logic [5:0]           cfg_periods,
   output logic [N_HYP-1:0]     cfg_hyp_en,
   input  logic                 done_toggle,
-  input  logic [1:0]           done_status,    // 0 results, 1 gap, 2 restart
+  input  logic [1:0]           done_status,    // 0 results, 1 gap, 2 start error
   input  logic [N_HYP-1:0]     res_valid,
-  input  logic [N_HYP*12-1:0]  res_bin,
+  input  logic [N_HYP*12-1:0]  res_bin,        // hypothesis h in bits 12h+11:12h
   input  logic [N_HYP*19-1:0]  res_value,
   input  logic [N_HYP*12-1:0]  res_angle
 );
@@ -163,7 +163,7 @@ module hcpd_regs #(
       hyp_en <= '1;
     end else begin
       if (config_low_write)
-        periods <= write_data[5:0];
+        periods <= write_data;
       if (config_high_write)
         hyp_en <= write_hyp_en;
     end
@@ -262,7 +262,7 @@ module hcpd_regs #(
     .gclk         (results_clk)
   );
 
-  // The gate opens only for a load or a reset, so the flops behind it need no enable
+  // In functional mode the gate opens only for a load or a reset, so these flops have no enable of their own
   always_ff @(posedge results_clk) begin
     if (!aresetn) begin
       peak_valid <= '0;
@@ -303,7 +303,7 @@ module hcpd_regs #(
           if (read_addr == ADDR_PEAK + RESULT_STRIDE * 12'(h))
             read_value = {peak_valid[h], peak_value[h], peak_bin[h]};
           if (read_addr == ADDR_ANGLE + RESULT_STRIDE * 12'(h))
-            read_value = {{20{angle[h][11]}}, angle[h]};
+            read_value = 32'(signed'(angle[h]));
         end
       end
     endcase

@@ -18,24 +18,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.01725, "target_ns": 1.01725},
-    {"port": "aclk", "period_ns": 2.0345, "target_ns": 2.0345}
+    {
+      "port": "clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "hampi_cpd_tb",
-    "files": ["tb/hampi_cpd_tb.sv"],
+    "files": [
+      "tb/hcpd_sample_source.sv",
+      "tb/hcpd_port_checker.sv",
+      "tb/hampi_cpd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=periods1",
+      "+test=periods40",
+      "+test=back_to_back",
+      "+test=impulse",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets +seed=1",
+      "+test=both_resets +seed=2",
+      "+test=crossing_resets",
+      "+test=axi_collisions",
+      "+test=errors"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hcpd_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_2048x39"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_search_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

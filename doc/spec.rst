@@ -231,3 +231,142 @@ A delay stage writes sample ``n`` at address ``n mod 128`` and reads address ``(
 The bin sums of hypotheses 0 and 1 share one 39-bit word (bits 18:0 and 37:19, bit 38 zero), and hypothesis 2 has a pair of its own (bits 18:0). Bin ``b`` lives in bank ``b mod 2`` at address ``b >> 1``. Sample ``n`` reads its bin from one bank and writes the sum back three cycles later, when that bank is idle because the other bank is being read.
 
 The shipped simulation models of both macros are unusable (the 128x64 has other ports and the 2048x39 ORs each write into the old word). We use our own models with plain writes, registered read data, X on a read that is not enabled, and X on a read of the address being written. Both macros have typical-only timing views, so their arcs get a 10% derate and every figure that rests on them is an estimate.
+
+Floorplan
+=========
+
+The block is one flat macro with its long side east-west. Samples enter on the west edge and flow east through the delay line, the correlators, the moving sums and the CORDICs to the bin-sum banks at the east edge. The figures below are for the first synthesis at ``N_HYP`` = 3. The floorplan script derives the outline again from each new netlist until the outline is fixed at RTL freeze.
+
+Outline
+-------
+
+The macros must stand upright (R0, MY, MX or R180), since the gate and fin direction of the process is fixed. The 2048x39 macros are 166.6 um tall, and with a 2 um halo above and below they need 170.6 um. The core is therefore 632 rows of 0.27 um, which is 170.64 um.
+
+The width follows from the starting utilization of 54%, counted as cells, taps and macros over the core. Taps and end caps take about 0.4% of the core, and the synthesized cells and the macros fill the other 53.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cells (LEF area)
+     - 8,209 um2
+   * - macros, 4 x 3,387.0 + 5 x 280.9
+     - 14,952 um2
+   * - core area, (8,209 + 14,952) / 0.536
+     - 43,216 um2
+   * - core, width x height
+     - 253.26 x 170.64 um
+   * - aspect ratio
+     - 1.48
+   * - margin between die and core, each side
+     - 2.16 um (8 rows)
+   * - die
+     - 257.58 x 174.96 um
+
+The width is rounded up to the 54 nm site. The aspect ratio is 1.48 where the targets ask about 1.6. An upright 2048x39 fixes the height, and 1.6 would need a core 273 um wide at 50% utilization. We keep the 54% and accept 1.48.
+
+Macros
+------
+
+The floorplan script places each macro, found by its master name and the unit that holds it, with a 2 um halo. Its origin is a multiple of 48 nm in y, so that its M4 pins lie on the M4 tracks, and a multiple of the 54 nm site in x.
+
+- The four 2048x39 macros of ``hcpd_lag_accum`` form two pairs, hypotheses 0 and 1 (``u_pair_*``) and hypothesis 2 (``g_extended.u_extended_*``). The even bank of a pair is mirrored (MY) and the odd bank is not, so that both pin edges face a 12 um channel between them. The halos leave 8 um of rows in each channel for the read-modify-write flops and the saturating adders. The pairs stand back to back, and the odd bank of the hypothesis 2 pair is flush with the east core edge. The pair with more connected pins (hypotheses 0 and 1) is the one nearer the logic.
+- The band of banks is 4 x 20.33 + 2 x 12 = 105.3 um wide and is centred in y, 2.0 um from the south and north core edges, so that no row remains above or below it.
+- The five 128x64 macros stand in one column flush with the west core edge, mirrored (MY) so that their pins face east toward the correlators. The four delay-line stages come first from the south, in stage order, so that each stage's read data runs a short way along the pin edge to the next stage's write data. The store of the hypothesis 2 moving sum is at the north end. The macros are 0.48 um apart, and the column is 169.92 um tall.
+- The logic region between the column and the band is 139.5 um wide. It holds the ingress, the correlators, the moving sums, the CORDICs, the peak and offset units, the sequencer and the register block.
+
+Rows in the channels are 8 um long. The end caps of this kit are tap cells. Each row piece therefore has a tap at both ends, and no cell in a channel is more than 4 um from one. The placer leaves the channels far from full, and their mouths need no placement blockage.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west
+     - ``smp_valid``, ``smp_start``, ``smp_data``, ``st_ready``, ``st_pass``, ``st_busy``
+     - M4
+   * - north
+     - ``clk`` and ``aclk`` at the middle, then ``rst_n``, ``aresetn``, ``axi_*`` and ``irq`` west of the bank band
+     - M5
+   * - south
+     - ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` in chain order, west of the bank band
+     - M5
+
+Signals use M2 to M7. M8 and M9 are left empty for the grid of the top level.
+
+Power grid
+----------
+
+- M1 and M2 carry the row rails, 18 nm wide at a 0.54 um pitch.
+- M5 straps run north-south (0.12 um wide, 5.4 um pitch) and M6 straps east-west (0.288 um wide, 5.4 um pitch).
+- M7 straps (0.544 um wide, 10.8 um pitch) run north-south over the whole core. They are the VDD and VSS pins of the block.
+- The supply stripes of the macros run east-west on M4. Extra M5 straps at a 2.7 um pitch over each macro reach them by V4 and the M6 straps of the core by V5.
+- The M6 to M7 vias use a cut pitch of 78 nm. By default pdngen puts the cuts 34 nm apart, and the V6 spacing rule asks for 45 nm.
+
+``check_power_grid`` must pass on VDD and VSS after the grid is built and after detailed placement.
+
+Scan
+----
+
+All flops become SDFH scan flops after the floorplan. After global placement they are stitched by location into seven chains on ``clk``, gated branches included, and one chain on ``aclk`` (``scan_in[7]`` and ``scan_out[7]``). No chain crosses a clock, and none needs a lockup latch. The ``clk`` flops are split into seven strips of equal count from west to east, and each chain runs up one half of its strip and down the other. A chain never ends on a flop that takes data from the other clock. SDFH has only a QN output, and each flop inverts the shifted bit. The flow writes the length of each chain, which is also its number of inversions, to ``scan_chains.txt`` in the build folder.
+
+Constraints
+-----------
+
+The constraints are in ps and fF. ``constraints/func.sdc`` covers functional operation and ``constraints/scan_shift.sdc`` the shift at 100 MHz. Both are read before the clock tree with ideal clocks, and again after it with ``::clock_tree_built`` set to 1, when the clocks are propagated and the port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``smp_*``
+     - ``clk``
+     - 0 to 400
+     -
+   * - ``st_*``
+     - ``clk``
+     -
+     - 0 to 450
+   * - ``axi_*``
+     - ``aclk``
+     - 0 to 1,100
+     - 0 to 1,100
+   * - ``irq``
+     - ``aclk``
+     -
+     - 0 to 1,000
+   * - ``rst_n``
+     - ``clk``
+     - 0 to 400
+     -
+   * - ``aresetn``
+     - ``aclk``
+     - 0 to 400
+     -
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` (functional)
+     - ``clk``
+     - 0 to 400
+     - 0 to 450
+   * - ``scan_in[7]``, ``scan_out[7]`` (functional)
+     - ``aclk``
+     - 0 to 400
+     - 0 to 450
+   * - ``scan_in``, ``scan_out`` (shift)
+     - clock of the chain
+     - 0 to 2,500
+     - 0 to 2,500
+
+- Both resets come from the top's reset synchronizers on their own clocks. They get the 400 ps of the sample port, which also holds if a reset is flopped in the other domain at the next ``clk`` edge.
+- In functional mode ``scan_en`` is held at 0 by case analysis and the scan ports get ordinary budgets on the clock of their chain. In shift mode ``scan_en`` is held at 1, and the functional ports keep their functional budgets.
+- All inputs are driven by a ``BUFx2_ASAP7_75t_L``. The capture buffer and the AXI fabric drive the block from a flop or a small buffer at its boundary, and the smallest ordinary buffer of the kit is the weaker of the two.
+- All outputs drive 4 fF, about the 0.5 fF input of a port buffer in the neighbouring block and 20 um of wire, since the neighbours abut.
+
+The flow itself leaves ``scan_en`` free, so that repair buffers its net and the shift paths are repaired with the rest.

@@ -39,6 +39,7 @@ foreach macro $macro_names {
   lappend macro_libs $lib_dir/$macro.lib
 }
 
+set suppressions_tcl $platform_dir/liberty_suppressions.tcl
 set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
 set rc_tcl $platform_dir/setRC.tcl
 set site asap7sc7p5t

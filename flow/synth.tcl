@@ -2,6 +2,8 @@ yosys -import
 source [file dirname [info script]]/platform.tcl
 
 set top hampi_cpd
+set units {hcpd_ingress hcpd_delay_line hcpd_correlator hcpd_moving_sum hcpd_cordic hcpd_lag_accum
+           hcpd_peak hcpd_offset_accum hcpd_sequencer hcpd_regs}
 set n_hyp $::env(N_HYP)
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
@@ -17,9 +19,9 @@ read_slang -D SYNTHESIS --keep-hierarchy --threads 4 --top $top -G N_HYP=$n_hyp 
 hierarchy -check -top $top
 
 # Units keep their own modules so that placement and reports can find them by name.
-foreach unit {hcpd_ingress hcpd_delay_line hcpd_correlator hcpd_moving_sum hcpd_cordic hcpd_lag_accum
-              hcpd_peak hcpd_offset_accum hcpd_sequencer hcpd_regs} {
-  setattr -mod -set keep_hierarchy 1 $unit $unit\$*
+# read_slang names each instance's module after its unit and path (hcpd_cordic$hampi_cpd...).
+foreach unit $units {
+  setattr -mod -set keep_hierarchy 1 $unit*
 }
 
 # GENERIC SYNTHESIS
@@ -39,25 +41,37 @@ dfflibmap -liberty $lvt_seq {*}$dont_use_args
 opt
 
 # LOGIC MAPPING
+# ABC maps for the clk period of the functional constraints
+set file [open constraints/func.sdc]
+regexp -line {^create_clock -name clk -period (\S+)} [read $file] -> clock_period
+close $file
 set abc_constr $out_dir/abc.constr
 set file [open $abc_constr w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.9"
 close $file
 
-# ABC reads no compressed Liberty, so it gets unpacked run-time copies
+# When Yosys merges several Liberty files for ABC, the cells of only one survive. ABC therefore
+# gets one merged run-time copy of the combinational LVT views.
 file mkdir $out_dir/lib
-set liberty_args {}
-foreach lib [lsearch -all -inline -glob $ss_libs *_LVT_*] {
-  if {[file extension $lib] eq ".gz"} {
-    set copy $out_dir/lib/[file rootname [file tail $lib]]
-    exec gzip -dc $lib > $copy
-    set lib $copy
+set merged_lib $out_dir/lib/merged_LVT_SS.lib
+set merged [open $merged_lib w]
+set first 1
+foreach lib [lsearch -all -inline -glob $ss_libs *_LVT_*.gz] {
+  set text [exec gzip -dc $lib]
+  set cells_start [string first "\n  cell (" $text]
+  set library_end [string last "\}" $text]
+  if {$first} {
+    puts $merged [string range $text 0 $cells_start]
+    set first 0
   }
-  lappend liberty_args -liberty $lib
+  puts $merged [string range $text $cells_start+1 $library_end-1]
 }
+puts $merged "\}"
+close $merged
+set liberty_args [list -liberty $merged_lib]
 setundef -zero
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D [expr {int($::env(CLOCK_PERIOD_PS))}] -constr $abc_constr {*}$liberty_args {*}$dont_use_args
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D [expr {int($clock_period)}] -constr $abc_constr {*}$liberty_args {*}$dont_use_args
 
 # NETLIST CLEANUP
 splitnets
@@ -67,16 +81,15 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # REPORTS
 tee -o $report_dir/synth_check.txt check
-tee -o $report_dir/synth_stat.txt stat -top $top {*}$liberty_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
+tee -o $report_dir/synth_stat.txt stat -top $top {*}$liberty_args -liberty $lvt_seq -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
 check -assert -mapped
 
 # Instance path of every unit, for placement queries
 set file [open $out_dir/1_synth.units w]
-foreach unit {hcpd_ingress hcpd_delay_line hcpd_correlator hcpd_moving_sum hcpd_cordic hcpd_lag_accum
-              hcpd_peak hcpd_offset_accum hcpd_sequencer hcpd_regs} {
-  foreach path [split [string trim [tee -q -s result.string select -list $top/t:$unit $top/t:$unit\$*]] "\n"] {
+foreach unit $units {
+  foreach path [split [string trim [tee -q -s result.string select -list $top/t:$unit*]] "\n"] {
     if {$path ne ""} {
-      puts $file "[string map [list $top/ {}] $path] $unit"
+      puts $file [list [string range $path [string length $top/] end] $unit]
     }
   }
 }

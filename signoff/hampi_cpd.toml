@@ -28,3 +28,56 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement"
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "aresetn"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan_shift"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "st_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 1.100]
+output_ns = [0.0, 1.100]
+
+[[timing.port]]
+name = "irq"
+modes = ["scan_shift"]
+output_ns = [0.0, 1.000]

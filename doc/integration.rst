@@ -62,7 +62,7 @@ Inputs are modelled as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded b
 Power
 =====
 
-The block's supply pins are its M7 straps, 0.544 um wide, VDD and VSS alternating every 10.8 um across the whole core. M8 and M9 are left empty for the top's grid. The block's static drop is judged with the feed points where an assumed top grid of horizontal M8 straps, VDD and VSS alternating every 10.8 um (a pitch of 21.6 um for each net), crosses the M7 pins of the same net. A coarser top grid adds its own drop to the block's, and the 3% budget of each rail is shared between the two levels.
+The block's supply pins are its M7 straps, 0.544 um wide, running north-south across the whole core in VDD and VSS pairs, one pair every 10.8 um. M8 and M9 are left empty for the top's grid. The block's static drop is judged with the feed points where an assumed top grid of horizontal M8 straps, VDD and VSS alternating every 10.8 um (a pitch of 21.6 um for each net), crosses the M7 pins of the same net (192 points for each net, listed by ``flow/feed_points.tcl`` in the sign-off configuration). A coarser top grid adds its own drop to the block's, and the 3% budget of each rail is shared between the two levels.
 
 Floorplan
 =========

@@ -1,4 +1,4 @@
-include = "signoff/hampi_cpd.limits.toml"
+include = ["signoff/hampi_cpd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 

@@ -9,7 +9,7 @@ The block is one flat macro clocked at 983.04 MHz (``clk``) with an AXI4-Lite re
 Hypotheses
 ==========
 
-A hypothesis is one numerology, with its useful symbol length ``L`` and its cyclic prefix ``W`` in samples at 7.68 Msps. The top parameter ``N_HYP`` sets how many are built. We build three (see Size and floorplan).
+A hypothesis is one numerology, with its useful symbol length ``L`` and its cyclic prefix ``W`` in samples at 7.68 Msps. The top parameter ``N_HYP`` sets how many are built, 2 or 3. We build three. The 2048x39 macros must stand upright, so the core is at least 171 um tall, and only the larger design fills such a core at 54% utilization with its long side east-west (see Floorplan). The third hypothesis adds one 128x64, two 2048x39 and about 13,000 cells.
 
 .. list-table::
    :header-rows: 1

@@ -56,7 +56,7 @@ The flow removes the synthesis buffers before global placement, and then adds po
 Choice
 ======
 
-We build ``N_HYP`` = 3, as the specification fixes. ``N_HYP`` = 2 would come nearer the planned 48,000 placed cells, but it drops the extended-CP hypothesis. At ``N_HYP`` = 3 the placed design stands 33,700 cells under the specification's ceiling of 96,000, which leaves room for the clock tree and the hold buffers.
+We build ``N_HYP`` = 3. ``N_HYP`` = 2 would come nearer the planned 48,000 placed cells, but the 2048x39 macros must stand upright, so the core is at least 170.64 um tall. At ``N_HYP`` = 2 the 6,556 um2 of cells and 7,898 um2 of macros fill a core of about 26,700 um2 at 54%, which at that height is 157 um wide, with the long side north-south. At ``N_HYP`` = 3 the core is 253.26 um wide (1.48:1). The placed design then stands 33,700 cells under the specification's ceiling of 96,000, which leaves room for the clock tree and the hold buffers.
 
 Not checked
 ===========

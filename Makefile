@@ -90,3 +90,12 @@ own-checks: $(BUILD)/final.odb
 	checks/scan_flush.sh $(BUILD)/final.v build/checks/scan_flush_final || status=1; \
 	checks/reset_x.sh || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty and SPEF at SS and FF, netlist and constraints. Each Liberty view is written in
+# a session with its corner alone, since a view written with both loaded takes the slow delays.
+.PHONY: views
+views: $(BUILD)/final.gds $(BUILD)/final.odb
+	CORNER=SS OUT_DIR=$(BUILD) openroad -no_init -exit -log $(BUILD)/logs/views_SS.log flow/views.tcl
+	CORNER=FF OUT_DIR=$(BUILD) openroad -no_init -exit -log $(BUILD)/logs/views_FF.log flow/views.tcl
+	cp $(BUILD)/final.gds $(BUILD)/views/hampi_cpd.gds

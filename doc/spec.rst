@@ -66,7 +66,15 @@ Normal sequence
 Search time
 -----------
 
-The search time is counted from the pass-start sample of pass 1 to the rising edge of ``irq``. With a source that starts each pass in the first cycle that ``st_ready`` allows, it is ``2 (F + 3840 P)`` cycles plus the two pipeline drains, the angle step and the hand-over to ``aclk``. The specification's limit is under 33,000 cycles for ``P`` = 4 and both normal-CP hypotheses. At ``N_HYP`` = 3 and ``P`` = 4 the passes take 32,000 cycles, so the drains, the angle step and the hand-over must take under 1,000 cycles together. We plan about 100.
+The search time is counted in ``clk`` edges, from the edge that takes the pass-start sample of pass 1 to the edge on which ``irq`` rises. A sample belongs to the edge that takes it in. The specification's limit is under 33,000 cycles for ``P`` = 4 and both normal-CP hypotheses. At ``N_HYP`` = 3 and ``P`` = 4 the passes take 32,000 cycles, so the drains, the angle step and the hand-over must take under 1,000 cycles together.
+
+The core's latencies are fixed. With a source that starts each pass in the first cycle that ``st_ready`` allows:
+
+- ``st_ready`` rises for pass 2 exactly D1 = 25 edges after the edge that takes the last sample of pass 1.
+- ``irq`` rises, with DONE enabled in IRQ_EN, exactly D2 = 30 edges after the edge that takes the last sample of pass 2. It always rises on a ``clk`` edge that is also an ``aclk`` edge.
+- A search therefore takes ``2 (F + 3840 P) + D1 + D2 - 1`` edges, which is 32,054 at ``P`` = 4.
+
+A source that starts a pass later moves the hand-over to the other ``aclk`` phase, so D2 can then be one edge shorter.
 
 Sample stream
 -------------

@@ -7,6 +7,11 @@ module hampi_cpd_tb;
   localparam int N_HYP = 3;
   localparam int SEARCH_LIMIT = 33000;
 
+  // D1 and D2 of Search time in the Hampi-CPD specification. Both count clk edges from the edge that
+  // takes the last sample of a pass to the edge that raises st_ready for pass 2 (D1) or irq (D2).
+  localparam int SEARCH_D1 = 25;
+  localparam int SEARCH_D2 = 30;
+
   localparam logic [11:0] INFO = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] CONFIG = 12'h008;
@@ -222,6 +227,16 @@ module hampi_cpd_tb;
 
   always @(negedge st_busy)
     busy_fall_edge = clk_edge;
+
+  // Sampled on the falling edge, so clk_edge is the edge that raised st_ready
+  int   ready_rise_edge [0:1] = '{0, 0};   // by st_pass
+  logic ready_seen = 1'b0;
+
+  always @(negedge clk) begin
+    if (st_ready && !ready_seen)
+      ready_rise_edge[st_pass] = clk_edge;
+    ready_seen = st_ready;
+  end
 
   int   history_count = 0;
   int   history_edge [0:63];
@@ -620,6 +635,22 @@ module hampi_cpd_tb;
     angle_z = z;
   endfunction
 
+  function automatic logic [31:0] angle_word(input longint total_i, input longint total_q);
+    longint      x;
+    logic [15:0] z;
+    logic [11:0] angle;
+    int          shift = 0;
+    while (shift < 7 && !(fits(total_i >>> shift) && fits(total_q >>> shift)))
+      shift++;
+    if (shift > 0) begin
+      total_i = (total_i + (longint'(1) << (shift - 1))) >>> shift;
+      total_q = (total_q + (longint'(1) << (shift - 1))) >>> shift;
+    end
+    cordic(total_i, total_q, x, z);
+    angle = 12'((z + 17'd8) >> 4);
+    return {{20{angle[11]}}, angle};
+  endfunction
+
   function automatic logic [23:0] turned(int amplitude, int quarter_turns);
     logic [11:0] real_part = 12'(amplitude);
     logic [11:0] imag_part = 12'(amplitude);
@@ -637,12 +668,8 @@ module hampi_cpd_tb;
     longint      power;
     longint      sum_i;
     longint      sum_q;
-    longint      total_i;
-    longint      total_q;
     longint      x;
     logic [15:0] z;
-    logic [11:0] angle;
-    int          shift;
     int          turns;
     for (int n = 0; n < 1024; n++)
       samples[n] = {turned(amplitude_1, turns_1 * (n / 256)), turned(amplitude_0, turns_0 * (n / 256))};
@@ -662,22 +689,85 @@ module hampi_cpd_tb;
       sum_q *= WINDOWS[h];
       cordic(sum_i, sum_q, x, z);
       expected[3 + 2 * h] = {1'b1, 19'(periods * ((x + (1 << (MAGNITUDE_SHIFTS[h] - 1))) >>> MAGNITUDE_SHIFTS[h])), 12'd0};
-      total_i = periods * sum_i;
-      total_q = periods * sum_q;
-      shift = 0;
-      while (shift < 7 && !(fits(total_i >>> shift) && fits(total_q >>> shift)))
-        shift++;
-      if (shift > 0) begin
-        total_i = (total_i + (longint'(1) << (shift - 1))) >>> shift;
-        total_q = (total_q + (longint'(1) << (shift - 1))) >>> shift;
-      end
-      cordic(total_i, total_q, x, z);
-      angle = 12'((z + 17'd8) >> 4);
-      expected[4 + 2 * h] = {{20{angle[11]}}, angle};
+      expected[4 + 2 * h] = angle_word(periods * sum_i, periods * sum_q);
     end
     case_name = $sformatf("rotation %0d/%0d and %0d/%0d", amplitude_0, turns_0, amplitude_1, turns_1);
     source_depth = 1024;
     $display("NOTE %s over %0d periods expects %08h %08h %08h %08h %08h %08h", case_name, periods,
+             expected[3], expected[4], expected[5], expected[6], expected[7], expected[8]);
+  endtask
+
+  // Window sum of hypothesis h at sample n of a pass
+  function automatic void window_sum(input int h, input int n, output longint sum_i, output longint sum_q);
+    int                 lag = h == 1 ? 256 : 512;
+    logic [47:0]        now;
+    logic [47:0]        old;
+    logic signed [11:0] part [4];
+    logic signed [11:0] old_part [4];
+    sum_i = 0;
+    sum_q = 0;
+    for (int k = n - WINDOWS[h] + 1; k <= n; k++) begin
+      if (k < lag)
+        continue;
+      now = samples[k % source_depth];
+      old = samples[(k - lag) % source_depth];
+      for (int i = 0; i < 4; i++) begin
+        part[i] = now[12 * i +: 12];
+        old_part[i] = old[12 * i +: 12];
+      end
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        sum_i += (longint'(part[2 * antenna]) * old_part[2 * antenna] + longint'(part[2 * antenna + 1]) * old_part[2 * antenna + 1] + 256) >>> 9;
+        sum_q += (longint'(part[2 * antenna + 1]) * old_part[2 * antenna] - longint'(part[2 * antenna]) * old_part[2 * antenna + 1] + 256) >>> 9;
+      end
+    end
+  endfunction
+
+  // Periods 0 to 3 give hypotheses 0 and 2 a window sum of 36 x 32768 in bin 3839, so their offset
+  // sums need normalization shift 1. Period 4 nearly cancels them, and the last sample of pass 2 brings
+  // them back to shift 0. One sample of period 4 is tuned so that an angle taken while shift 1 still
+  // applies is one step off.
+  task automatic load_last_bin();
+    int          peak_bins [3] = '{3839, 0, 3839};   // no lag-256 products at all
+    int          last;
+    int          value;
+    longint      sum_i;
+    longint      sum_q;
+    longint      total_i;
+    longint      total_q;
+    longint      x;
+    logic [15:0] z;
+    expected[0] = 5;
+    expected[1] = 7;
+    expected[2] = FILL + 5 * PERIOD;
+    source_depth = expected[2];
+    for (int n = 0; n < source_depth; n++)
+      samples[n] = '0;
+    for (int period = 0; period < 5; period++) begin
+      last = FILL + PERIOD * period + PERIOD - 1;
+      for (int n = last - 35; n <= last; n++) begin
+        samples[n - 512] = {4{12'h800}};
+        samples[n] = period < 4 ? {4{12'h800}} : {4{12'h7FF}};
+      end
+    end
+    samples[source_depth - 36][35:24] = 12'sd1543;
+    samples[source_depth - 36][47:36] = -12'sd1888;
+
+    for (int h = 0; h < N_HYP; h++) begin
+      value = 0;
+      total_i = 0;
+      total_q = 0;
+      for (int period = 0; period < 5; period++) begin
+        window_sum(h, FILL + PERIOD * period + peak_bins[h], sum_i, sum_q);
+        cordic(sum_i, sum_q, x, z);
+        value += int'((x + (1 << (MAGNITUDE_SHIFTS[h] - 1))) >>> MAGNITUDE_SHIFTS[h]);
+        total_i += sum_i;
+        total_q += sum_q;
+      end
+      expected[3 + 2 * h] = {1'b1, 19'(value), 12'(peak_bins[h])};
+      expected[4 + 2 * h] = angle_word(total_i, total_q);
+    end
+    case_name = "last bin";
+    $display("NOTE %s expects %08h %08h %08h %08h %08h %08h", case_name,
              expected[3], expected[4], expected[5], expected[6], expected[7], expected[8]);
   endtask
 
@@ -743,8 +833,33 @@ module hampi_cpd_tb;
         fail($sformatf("st_busy fell on edge %0d, irq rose on %0d, pass 2 began on %0d", busy_fall_edge, irq_rise_edge, pass2_edge));
       if (busy_rise_edge > pass1_edge)
         fail("st_busy was not high through the search");
+      check_search_time();
     end
   endtask
+
+  // D2 and the total are exact only when the source starts each pass in the first cycle that st_ready
+  // allows. A later start can put the hand-over on the other aclk phase, one cycle either way.
+  function automatic void check_search_time();
+    int last_1 = pass1_edge + source_pass_samples - 1;
+    int last_2 = pass2_edge + source_pass_samples - 1;
+    int drain_1 = ready_rise_edge[1] - last_1;
+    int drain_2 = irq_rise_edge - last_2;
+    int total = irq_rise_edge - pass1_edge;
+    $display("NOTE st_ready rose %0d cycles after pass 1, irq %0d cycles after pass 2, %0d cycles in all",
+             drain_1, drain_2, total);
+    if (drain_1 != SEARCH_D1)
+      fail($sformatf("st_ready rose for pass 2 %0d cycles after the last sample of pass 1, expected %0d", drain_1, SEARCH_D1));
+    if (source_first_delay == 0 && source_second_delay == 0) begin
+      if (pass1_edge != ready_rise_edge[0] + 1 || pass2_edge != ready_rise_edge[1] + 1)
+        fail("the source did not start a pass in the first cycle with st_ready high");
+      if (drain_2 != SEARCH_D2)
+        fail($sformatf("irq rose %0d cycles after the last sample of pass 2, expected %0d", drain_2, SEARCH_D2));
+      if (total != 2 * source_pass_samples + SEARCH_D1 + SEARCH_D2 - 1)
+        fail($sformatf("irq rose %0d cycles after the pass-start sample of pass 1, expected %0d",
+                       total, 2 * source_pass_samples + SEARCH_D1 + SEARCH_D2 - 1));
+    end else if (drain_2 < SEARCH_D2 - 1 || drain_2 > SEARCH_D2 + 1)
+      fail($sformatf("irq rose %0d cycles after the last sample of pass 2, expected %0d give or take one", drain_2, SEARCH_D2));
+  endfunction
 
   // One whole search of the loaded case, checked against its expected words
   task automatic full_search(input logic [31:0] irq_enable);
@@ -876,6 +991,11 @@ module hampi_cpd_tb;
   task automatic test_impulse();
     load_case("impulse");
     begin_check("M1 delay taps at exactly 256 and 512");
+    full_search(DONE);
+    end_check();
+
+    load_last_bin();
+    begin_check("peak in the last bin, normalization shift set by the last sample");
     full_search(DONE);
     end_check();
   endtask
@@ -1683,7 +1803,7 @@ module hampi_cpd_tb;
       "periods1":        watchdog_edges = 40000;
       "periods40":       watchdog_edges = 340000;
       "back_to_back":    watchdog_edges = 250000;
-      "impulse":         watchdog_edges = 30000;
+      "impulse":         watchdog_edges = 80000;
       "core_reset":      watchdog_edges = 150000;
       "axi_reset":       watchdog_edges = 100000;
       "both_resets":     watchdog_edges = 150000;

@@ -1,0 +1,88 @@
+==========================
+Hampi-CPD verification
+==========================
+
+The RTL is checked against a bit-exact reference model (``model/hcpd_model.py``) by a self-checking top-level testbench that was written from the specification and the interface description alone. The sign-off command runs the bench on the RTL, measures its coverage, and draws mutants. The project's own scripts add a four-state reset run and a scan shift run.
+
+Reference model and cases
+=========================
+
+The model follows the arithmetic of the specification step by step in integer arithmetic. ``tests/gen_cases.py`` makes synthetic OFDM-like snapshots with a cyclic prefix, a timing offset, a carrier offset, a gain and phase for each antenna and white noise, quantizes them to 12 bits, and writes the samples and the expected register values into ``tests/cases``. The generator also checks that each peak lands at the signal's symbol timing and that each angle is within four standard deviations of the offset that it put in. ``model/test_model.py`` holds ten unit tests of the model (pytest).
+
+Bench runs
+==========
+
+Every run ends with BENCH PASS or BENCH FAIL, and every check prints one line naming the review finding that it covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - ``P`` = 4, every hypothesis, the search time (FIGURE search_cycles)
+   * - ``periods1``
+     - ``P`` = 1, one hypothesis enabled, disabled results read zero
+   * - ``periods40``
+     - ``P`` = 40
+   * - ``back_to_back``
+     - two searches on different data (S2, S3), CONFIG written during a search (M5), two bench-made searches that reach the large normalization shifts
+   * - ``impulse``
+     - impulse pairs 512 and 256 apart (taps at exactly 256 and 512, M1), a peak in the last bin
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-pass at its minimum length, LOST, START during and after the reset (S1, S5)
+   * - ``axi_reset``
+     - ``aresetn`` alone in mid-pass, no done event, the first access after the reset (S1)
+   * - ``both_resets`` (two seeds)
+     - random traffic, both resets together at their minimum lengths, then a search
+   * - ``crossing_resets``
+     - each reset alone in every cycle of a start and a done transfer (S1, second review case 2)
+   * - ``axi_collisions``
+     - every row of the interface's collision table, byte strobes, refusals
+   * - ``errors``
+     - GAP_ERROR and START_ERROR, results kept, samples outside a pass ignored
+
+After every completed search (29 in all) the bench also checks the latencies D1 and D2 and the exact search time.
+
+Results
+=======
+
+From ``signoff run --only design,bench,coverage,mutants`` on the bench as committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+   * - bench runs
+     - 12 of 12 pass, about 4 s of simulation
+   * - line coverage
+     - 99.5%
+   * - branch coverage
+     - 98.8%
+   * - mutants over all modules
+     - 26 of 30 caught (at least 26 needed)
+   * - mutants in control logic
+     - 17 of 20 caught (at least 14 needed)
+   * - search time, ``P`` = 4
+     - 32,054 cycles
+   * - gate-level simulation of the synthesized netlist
+     - 12 of 12 runs pass from three random starts and from all ones
+
+Mutants that survive
+====================
+
+Each survivor was worked through by hand. None of them changes a value at a port, so no port-level test can catch them.
+
+- A clock gate held open, or not forced open in reset (peak unit, bin-sum unit, CORDICs). The extra clocking only moves pipeline data that is cleared, masked or refilled before an output uses it, and the peak unit has no reset flops.
+- Delay stage 3 written while no pass runs. The slot is rewritten by the next pass before it is read, and products are zero while ``n < L``.
+- One delay-line address bit inverted. The address sequence still visits all 128 slots every 128 samples, so the stage still delays by exactly 128.
+- The even bank read in period 0. That read's data is replaced by zero and never meets a write.
+
+The 19-bit bin saturation and the 30-bit offset-sum saturation cannot be reached in legal use (specification, Arithmetic), so their lines are covered only by a forced case in the model's unit tests, and not by the bench.
+
+Not run
+=======
+
+- Gate-level simulation of the final netlist, equivalence and the timing checks wait for the routed database.
+- The bench tests only ``N_HYP`` = 3, since it does not override parameters. ``N_HYP`` = 2 was compared with the model in a harness outside the repository.

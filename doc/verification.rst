@@ -79,7 +79,10 @@ Each survivor was worked through by hand. None of them changes a value at a port
 - One delay-line address bit inverted. The address sequence still visits all 128 slots every 128 samples, so the stage still delays by exactly 128.
 - The even bank read in period 0. That read's data is replaced by zero and never meets a write.
 
-The 19-bit bin saturation and the 30-bit offset-sum saturation cannot be reached in legal use (specification, Arithmetic), so their lines are covered only by a forced case in the model's unit tests, and not by the bench.
+Two branches are not reached by the bench, as ``coverage/uncovered.txt`` lists:
+
+- The saturating arm of the 19-bit bin sum in ``hcpd_lag_accum``. It cannot be reached in legal use, since 40 periods add at most 327,640 (specification, Arithmetic). The model's unit tests force it.
+- The ``default`` arm of the sequencer's state decoder, which no input leads to.
 
 Not run
 =======

@@ -18,26 +18,47 @@ scan: $(BUILD)/4_scan.odb
 gplace: $(BUILD)/5_gplace.odb
 place: $(BUILD)/6_place.odb $(BUILD)/reports/place.png
 
+# SOURCE DIGESTS
+# A stage depends on a digest of its sources, not on their dates. A fresh checkout of unchanged
+# sources leaves the digest file alone, so a stage whose output is still in the build folder is
+# not run again.
+STAMPS := $(BUILD)/stamps
+SOURCES_synth := $(RTL_FILES) flow/synth.tcl flow/platform.tcl constraints/func.sdc
+SOURCES_floorplan := flow/floorplan.tcl $(FLOW_COMMON)
+SOURCES_pdn := flow/pdn.tcl $(FLOW_COMMON)
+SOURCES_scan := flow/scan_swap.tcl $(FLOW_COMMON)
+SOURCES_gplace := flow/global_place.tcl $(FLOW_COMMON)
+SOURCES_place := flow/place.tcl $(FLOW_COMMON)
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@cat $(SOURCES_$*) > /dev/null
+	@sum="$$(cat $(SOURCES_$*) | sha256sum) N_HYP=$(N_HYP)"; \
+	  if [ "$$(cat $@ 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # SYNTHESIS
-$(BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/platform.tcl constraints/func.sdc
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	mkdir -p $(BUILD)/logs
 	N_HYP=$(N_HYP) OUT_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" \
 	  yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
 
 # FLOORPLAN TO PLACEMENT
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan.sha
 	OUT_DIR=$(BUILD) $(OPENROAD) flow/floorplan.tcl
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/pdn.sha
 	OUT_DIR=$(BUILD) $(OPENROAD) flow/pdn.tcl
 
-$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb $(STAMPS)/scan.sha
 	OUT_DIR=$(BUILD) $(OPENROAD) flow/scan_swap.tcl
 
-$(BUILD)/5_gplace.odb: $(BUILD)/4_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+$(BUILD)/5_gplace.odb: $(BUILD)/4_scan.odb $(STAMPS)/gplace.sha
 	OUT_DIR=$(BUILD) $(OPENROAD) flow/global_place.tcl
 
-$(BUILD)/6_place.odb: $(BUILD)/5_gplace.odb flow/place.tcl $(FLOW_COMMON)
+$(BUILD)/6_place.odb: $(BUILD)/5_gplace.odb $(STAMPS)/place.sha
 	OUT_DIR=$(BUILD) $(OPENROAD) flow/place.tcl
 
 $(BUILD)/reports/place.png: $(BUILD)/6_place.odb flow/layout_image.py

@@ -24,9 +24,19 @@ foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit*
 }
 
+# REGISTER ARRAYS
+# Arrays of registers become plain flops here, one per element and bit (x[3][16]), before the
+# generic passes can merge or widen them. Equivalence with the RTL matches registers by these names.
+yosys proc -norom
+opt_clean
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
-synth -top $top -flatten -booth -run :fine
-synth -top $top -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check -noabc
+# State registers keep their RTL encoding, with no FSM recoding, so that equivalence with the RTL
+# matches them by name.
+synth -top $top -flatten -booth -nofsm -run :fine
+synth -top $top -booth -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run fine:check -noabc
 opt -purge
 
 # FLOP MAPPING

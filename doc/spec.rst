@@ -258,21 +258,21 @@ The width follows from the starting utilization of 54%, counted as cells, taps a
    * - item
      - value
    * - synthesized cells (LEF area)
-     - 8,209 um2
+     - 8,070 um2
    * - macros, 4 x 3,387.0 + 5 x 280.9
      - 14,952 um2
-   * - core area, (8,209 + 14,952) / 0.536
-     - 43,216 um2
+   * - core area, (8,070 + 14,952) / 0.536
+     - 42,952 um2
    * - core, width x height
-     - 253.26 x 170.64 um
+     - 251.748 x 170.64 um
    * - aspect ratio
      - 1.48
    * - margin between die and core, each side
      - 2.16 um (8 rows)
    * - die
-     - 257.58 x 174.96 um
+     - 256.068 x 174.96 um
 
-The width is rounded up to the 54 nm site. The aspect ratio is 1.48 where the targets ask about 1.6. An upright 2048x39 fixes the height, and 1.6 would need a core 273 um wide at 50% utilization. We keep the 54% and accept 1.48.
+The width is rounded up to the 54 nm site. The figures are from the synthesis of the committed RTL, which the floorplan script reads on every run. The aspect ratio is 1.48 where the targets ask about 1.6. An upright 2048x39 fixes the height, and 1.6 would need a core 273 um wide at 50% utilization. We keep the 54% and accept 1.48.
 
 Macros
 ------

@@ -49,4 +49,16 @@ Placement after the synthesis naming fix
      - 0%
      - 0%
 
+The sign-off command's function and logic checks that need no routing then ran on this placement (``--only gatesim,size,structure,crossings,equiv,rtl`` with ``files.odb`` at ``6_place.odb``). All six passed:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  structure    7 of 7 items passed, 18 s
+   PASS  equiv        6 of 6 items passed, 26 s
+   PASS  crossings    2 of 2 items passed, 35 s
+   PASS  gatesim      24 of 24 items passed, 196 s
+   PASS  rtl          7 of 7 items passed, 336 s
+           note: not a full proof: 448 of 22938 compare points rest on 20000 random cycles
+
 Seven flops fewer come from equal registers that the generic passes still merge. The aspect ratio of the floorplan check (1.46) is that of the die, with its 2.16 um margins. The clock tree and routing runs of cts-1, groute-1 and route-1 started from place-1 and were not repeated on this placement.

@@ -2,6 +2,14 @@ source [file dirname [info script]]/common.tcl
 
 set ff_libs [corner_libs FF]
 
+# Fill is LVT, the primary Vt. A gap between two RVT or SLVT cells takes fill of their own implant.
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
 # Setup is repaired at SS and hold at FF in one session. The macros have a typical view only,
 # which serves both corners.
 proc read_corners {} {
@@ -16,6 +24,13 @@ proc read_corners {} {
   }
 }
 
+# Clock wires as extracted from the first routed build, where clock nets run on M5 to M7 at twice
+# the spacing: 17 to 19 ohm/um with vias, and 0.10 to 0.11 fF/um. M5's own figures (0.172 fF/um) put
+# the tree 45 ps late at SS, and the far branches most, which the balance then got wrong.
+proc set_clock_wire_rc {} {
+  set_wire_rc -clock -resistance 0.0185 -capacitance 0.105
+}
+
 # Every stage after the tree starts here, with propagated clocks and port budgets from the mean arrival.
 # The flow leaves scan_en free, as placement does, so that shift paths keep their hold repair.
 proc read_routed_stage {odb} {
@@ -26,7 +41,7 @@ proc read_routed_stage {odb} {
   read_constraints constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   source $rc_tcl
-  set_wire_rc -clock -layer M5
+  set_clock_wire_rc
   set_dont_use $dont_use
 }
 
@@ -46,24 +61,35 @@ proc clock_slack {clock scene side} {
   return [format %.1f [get_property [lindex $paths 0] slack]]
 }
 
-proc slvt_share {} {
-  set counts [vt_counts]
-  set cells [tcl::mathop::+ {*}[dict values $counts]]
-  return [format %.1f [expr {100.0 * [dict get $counts SLVT] / $cells}]]
+# Cells by Vt, without fill, decap and taps
+proc logic_counts {} {
+  set counts [dict create LVT 0 RVT 0 SLVT 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    switch -glob [$master getName] {
+      TAPCELL* {}
+      *_ASAP7_75t_SL { dict incr counts SLVT }
+      *_ASAP7_75t_L { dict incr counts LVT }
+      *_ASAP7_75t_R { dict incr counts RVT }
+    }
+  }
+  return $counts
 }
 
 # One line for the run table: stage, setup at SS, hold at FF, cells and SLVT share
 proc summary_line {stage} {
-  set counts [vt_counts]
+  set counts [logic_counts]
   set cells [tcl::mathop::+ {*}[dict values $counts]]
+  set slvt [format %.1f [expr {100.0 * [dict get $counts SLVT] / $cells}]]
   return "$stage: setup SS wns [scene_slack SS max] tns [scene_tns SS max], hold FF wns [scene_slack FF min]\
-tns [scene_tns FF min], hold SS wns [scene_slack SS min], cells $cells, SLVT [slvt_share]%"
+tns [scene_tns FF min], hold SS wns [scene_slack SS min], cells $cells, SLVT $slvt%"
 }
 
 # Stage report at both corners: slack by clock, area, Vt mix, electrical misses and the worst paths
 proc write_corner_report {stage} {
   global report_dir
-  set counts [vt_counts]
+  set counts [logic_counts]
   set cells [tcl::mathop::+ {*}[dict values $counts]]
   sta::redirect_file_begin $report_dir/$stage.rpt
   puts "$stage, setup at SS and hold at FF"
@@ -85,9 +111,6 @@ worst hold [scene_slack $scene min] ps, tns [scene_tns $scene min] ps"
   dict for {vt count} $counts {
     puts [format "%-6s %7d cells  %5.1f%%" $vt $count [expr {$cells ? 100.0 * $count / $cells : 0}]]
   }
-  puts ""
-  report_clock_skew -setup
-  report_clock_latency
   puts ""
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   puts ""

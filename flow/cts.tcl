@@ -58,7 +58,6 @@ proc mean_latency {iterms} {
   set total 0.0
   set count 0
   foreach iterm $iterms {
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
@@ -80,8 +79,10 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-set_wire_rc -clock -layer M5
-create_ndr -name clock_double -spacing {M5:M7 *2} -width {M5:M7 *2}
+# Clock nets keep twice the spacing on M5 to M7. Twice the width as well broke the rectangles-only
+# rule of M5 wherever a wide wire met a via (5,250 Rect Only markers after two router iterations).
+set_clock_wire_rc
+create_ndr -name clock_spacing -spacing {M5:M7 *2}
 
 # With both corners loaded, the tree builder finds no layout for its dummy loads (CTS-0118), so it
 # balances without them.
@@ -90,9 +91,22 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# The tree builder names its clones of a clock gate with a bare slash (clone_1_u_ingress/...), which
+# reads as a level of hierarchy that does not exist, and a SPEF of their nets is not read back.
+foreach inst [$block getInsts] {
+  if {[string match clone_* [$inst getName]]} {
+    $inst rename [string map {/ _} [$inst getName]]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clonenet_* [$net getName]]} {
+    $net rename [string map {/ _} [$net getName]]
+  }
+}
+
 # MACRO CLOCKS
-# Each macro clock pin gets a BUFx12f beside it, fed from the net that feeds the nearest leaf buffer of
-# its own branch, so that the macro sees the same stage count as its flops.
+# Each macro clock pin gets a BUFx12f beside it, fed one level above the nearest leaf buffer of its
+# own branch. The macro then arrives a little before its flops, and the balance below pads it.
 proc leaf_buffers {net} {
   set leaves {}
   set pending [list $net]
@@ -133,13 +147,19 @@ foreach entry $macro_clocks {
   if {$nearest eq ""} {
     error "no leaf buffer below [$gate_net getName] for [[$iterm getInst] getName]"
   }
-  lappend feeds [list $iterm [[$nearest findITerm A] getNet] $pin_x $pin_y]
+  set feed [[$nearest findITerm A] getNet]
+  set upper [driver_of $feed]
+  if {[string match BUF* [[$upper getMaster] getName]]} {
+    set feed [[$upper findITerm A] getNet]
+  }
+  lappend feeds [list $iterm $feed $pin_x $pin_y]
   puts [format "%s/%s: leaf %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$nearest getName] $best]
 }
 
 # Beside the pin edge, clear of the macro and its halo
 set index 0
+set macro_targets {}
 foreach feed $feeds {
   lassign $feed iterm feed_net pin_x pin_y
   set box [[$iterm getInst] getBBox]
@@ -154,6 +174,7 @@ foreach feed $feeds {
   [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  lappend macro_targets [$buffer findITerm A]
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $pin_y]
   $buffer setPlacementStatus PLACED
   incr index
@@ -253,6 +274,7 @@ proc group_by_location {iterms count} {
 
 set core_y1 [lindex [ord::get_core_area] 3]
 set all_targets {}
+set targets_of [dict create]
 foreach port {clk aclk} {
   set port_net [[$block findBTerm $port] getNet]
   lassign [trunk_of $port_net] trunk targets
@@ -281,12 +303,15 @@ foreach port {clk aclk} {
       -location $location -buffer_name ${port}_group_buffer -net_name ${port}_group
   }
   lappend all_targets {*}$targets
+  dict set targets_of $port $targets
 }
 
 # BALANCE
-# Each target is padded with LVT buffers, which track the tree at both corners, until the mean
-# latency of its registers is within a few ps of the slowest target's, so that aclk also comes to
-# clk's mean.
+# Every target is brought near the slowest target's mean register latency, so that aclk also comes
+# to clk's mean. Delay that all targets of a clock lack goes in once, between the port and its pin
+# buffer, and the rest in front of each target. Both are LVT buffers, which track the tree at both
+# corners. One buffer adds 20 to 25 ps at SS, so a target is padded only while it lacks more than
+# 15 ps, and no target ends more than about 10 ps after the slowest.
 estimate_parasitics -placement
 set registers [dict create]
 set latest 0.0
@@ -294,19 +319,41 @@ foreach target $all_targets {
   dict set registers $target [registers_below $target]
   set latest [expr {max($latest, [mean_latency [dict get $registers $target]])}]
 }
-set tolerance 10.0
-for {set round 0} {$round < 20} {incr round} {
-  set padded 0
-  foreach target $all_targets {
-    if {[mean_latency [dict get $registers $target]] >= $latest - $tolerance} continue
-    insert_buffer -load_pins [sta_pin $target] -buffer_cell BUFx4_ASAP7_75t_L \
-      -location [center [[$target getInst] getBBox]] -buffer_name clock_padding -net_name clock_padding
-    incr padded
+set tolerance 15.0
+foreach port {clk aclk} {
+  set location [center [[$block findBTerm $port] getBBox]]
+  lset location 1 [expr {$core_y1 - 1.0}]
+  for {set added 0} {$added < 20} {incr added} {
+    set lacking [tcl::mathfunc::min {*}[lmap target [dict get $targets_of $port] {
+      expr {$latest - [mean_latency [dict get $registers $target]]}
+    }]]
+    if {$lacking < $tolerance + 20.0} break
+    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+      -buffer_name ${port}_padding_buffer -net_name ${port}_padding
+    estimate_parasitics -placement
   }
-  if {!$padded} break
-  estimate_parasitics -placement
+  puts "$port: $added padding buffers at the pin"
 }
-foreach target $all_targets {
+
+# The clock gates and leaf branches first, then the macro buffers below them. Buffers and nets get
+# different names, since a net named like an instance is read as that instance's pin from a SPEF.
+foreach target $macro_targets {
+  dict set registers $target [registers_below $target]
+}
+foreach targets [list $all_targets $macro_targets] {
+  for {set round 0} {$round < 20} {incr round} {
+    set padded 0
+    foreach target $targets {
+      if {[mean_latency [dict get $registers $target]] >= $latest - $tolerance} continue
+      insert_buffer -load_pins [sta_pin $target] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [center [[$target getInst] getBBox]] -buffer_name clock_padding_buffer -net_name clock_padding
+      incr padded
+    }
+    if {!$padded} break
+    estimate_parasitics -placement
+  }
+}
+foreach target [concat $all_targets $macro_targets] {
   puts [format "branch %s/%s: %d registers, mean %.1f ps, slowest %.1f ps" [[$target getInst] getName] \
     [[$target getMTerm] getName] [llength [dict get $registers $target]] \
     [mean_latency [dict get $registers $target]] $latest]
@@ -319,7 +366,7 @@ foreach clock {clk aclk} {
 }
 
 # Non-default rule on every clock net, buffers and padding included
-assign_ndr -ndr clock_double -all_clocks
+assign_ndr -ndr clock_spacing -all_clocks
 
 # TIMING REPAIR
 # Port budgets now count from the mean arrival at the registers.

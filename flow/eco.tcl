@@ -36,15 +36,14 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-filler_placement -prefix DECAP_ {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L \
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+filler_placement $fill_cells
 global_connect
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match DECAP_* $name]} continue
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -65,16 +64,11 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $out_dir/eco_maze.log \
   -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
-set file [open $report_dir/eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $file]]
-close $file
+set violations [drt::detailed_route_num_drvs]
 if {$violations} {
   write_db $out_dir/eco_violations.odb
   error "the ECO route left $violations violations, see $report_dir/eco_drc.rpt"
 }
 set_thread_count 4
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
 
 write_final_views

@@ -8,7 +8,7 @@ The picture is the first routed database (run signoff-route-1): the five 128x64 
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through detailed placement are complete and checked at every landing. The back-end stages (clock tree, routing, finish, GDS, ECO and hand-off views) are written, and they have routed the placement of run place-1 with no router violations (run signoff-route-1). That database predates the current synthesis, so it has not been through the full sign-off. The figures below come from commit `COMMIT` unless a row names a run.
+The design is not signed off. The RTL, the testbench and the flow through detailed placement are complete and checked at every landing. The back-end stages (clock tree, routing, finish, GDS, ECO and hand-off views) are written, and they have routed the placement of run place-1 with no router violations (run signoff-route-1). That database predates the current synthesis, so it has not been through the full sign-off. The figures below come from commit `f0e8555` unless a row names a run.
 
 Closed:
 - The RTL is bit-exact against the reference model on every case, and the testbench passes all twelve runs. `signoff run --only lock,design,bench,coverage,mutants` passes, and gate-level simulation of the synthesized and the stitched netlists passes from random starts.

@@ -6,3 +6,4 @@ groute,groute-1 on cts-1 build 2,2026-12-25,6.8,0.0,12.0,0,,24042,10 extra itera
 cts,cts-1 build 3,2026-12-25,14.7,0.0,-2.3,,,24047,own top level; clk max 354 ps at SS on M5 estimate
 groute,groute-1 on cts-1 build 3,2026-12-25,2.0,0.0,12.0,0,,24058,903 overflow before the extra iterations; setup -6.0 and hold -3.8 before repair
 cts,cts-1 build 4,2026-12-25,11.7,0.0,4.0,,,24030,macros balanced; clock tree limits met on M5 estimate; 102 padding buffers
+eco,eco-1 on signoff-route-1,2026-12-25,36.0,0.0,6.7,0,,,53 hold buffers; hold SS +20.7 ps; not yet re-signed off

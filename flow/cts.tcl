@@ -79,8 +79,8 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-# Clock nets keep twice the spacing on M5 to M7. Twice the width as well broke the rectangles-only
-# rule of M5 wherever a wide wire met a via (5,250 Rect Only markers after two router iterations).
+# Clock nets keep twice the spacing on M5 to M7. Twice the width is not in those layers' width tables
+# (24, 120, 216 nm and up on M5), and left 5,250 Rect Only markers that the router never repaired.
 set_clock_wire_rc
 create_ndr -name clock_spacing -spacing {M5:M7 *2}
 
@@ -183,8 +183,8 @@ global_connect
 
 # TOP LEVEL
 # The tree builder roots its top level at the centre of the clock gates, about 100 um from the pins,
-# and then pads every gate to the slowest one (up to 370 ps at SS). Its top level is built again
-# here. Each branch below it (a clock gate, or a leaf buffer of ungated registers) is a target,
+# and then pads every gate to the slowest one (405 ps at SS in the first build). Its top level is
+# built again here. Each branch below it (a clock gate, or a leaf buffer of ungated registers) is a target,
 # and every target is fed from a BUFx16f at the pin through one BUFx16f for its group of targets.
 proc trunk_of {net} {
   set trunk {}

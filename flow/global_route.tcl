@@ -3,7 +3,7 @@ source [file dirname [info script]]/backend.tcl
 read_routed_stage 7_cts.odb
 
 # LAYERS
-# Clock nets stay on M5 to M7 under their double-width rule. M2 carries the rails and most pin
+# Clock nets stay on M5 to M7 under their double-spacing rule. M2 carries the rails and most pin
 # access, so it is derated more than the layers above it.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.50

@@ -30,12 +30,12 @@ To read the markers, we routed the global route of build 4 (same rule) for two i
        srcs: net:clknet_3_7__leaf_g_hypothesis\[1\].u_moving_sum\/gclk
        bbox = (81.5040, 52.7250) - (81.5280, 52.7520) on Layer M5
 
-The technology LEF gives M2 to M7 a rectangles-only rule (``LEF58_RECTONLY``). A 48 nm clock wire that meets the 24 nm enclosure of ``VIA45`` or ``VIA56`` leaves a notch, and the kit has no wider via for the router to use instead. Every leaf net climbs from its flops' M1 pins to M5, so there are thousands of such joints, and the router repairs none of them. The other kinds are the usual first-iteration markers on M2 and M3.
+Twice the width is not a legal width. The technology LEF allows only the widths of a table on each of these layers (``LEF58_WIDTHTABLE``: 24, 120, 216 nm and up on M5, and 32, 160, 288 nm and up on M6 and M7), and it gives them a rectangles-only rule (``LEF58_RECTONLY``). A 48 nm wire on M5 and its joints with the 24 nm enclosures of ``VIA45`` and ``VIA56`` are reported as Rect Only, and the router cannot repair them under the rule it was given. Every leaf net climbs from its flops' M1 pins to M5, so there are thousands of them. The other kinds are the usual first-iteration markers on M2 and M3.
 
 Fix
 ===
 
-The clock rule keeps twice the spacing on M5 to M7 and drops the double width (``create_ndr -name clock_spacing -spacing {M5:M7 *2}`` in ``flow/cts.tcl``). The extraction rules have a single width for M5, so the extracted resistance of a wider clock wire would not have come out lower in any case.
+The clock rule keeps twice the spacing on M5 to M7 and drops the double width (``create_ndr -name clock_spacing -spacing {M5:M7 *2}`` in ``flow/cts.tcl``). The next legal widths (120 nm on M5, 160 nm on M6 and M7) are five times the minimum.
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +45,13 @@ The clock rule keeps twice the spacing on M5 to M7 and drops the double width (`
      - double spacing
    * - markers after iteration 1
      - 7,675 (5,250 Rect Only)
-     - see ``runs/route-2.rst``
+     - 1,846
+   * - markers at the end
+     - 7,509 when stopped
+     - 0 after seven iterations (``runs/route-2.rst``)
 
 Not checked
 ===========
 
 - The stopped run wrote no routed database, so the clock tree was not extracted with this rule.
-- No wider via was tried as part of the rule (``create_ndr -via``), since the LEF defines none between M4 and M7.
+- A rule with the next legal widths (120 nm on M5, 160 nm on M6 and M7) was not tried.

@@ -6,4 +6,9 @@ groute,groute-1 on cts-1 build 2,2026-12-25,6.8,0.0,12.0,0,,24042,10 extra itera
 cts,cts-1 build 3,2026-12-25,14.7,0.0,-2.3,,,24047,own top level; clk max 354 ps at SS on M5 estimate
 groute,groute-1 on cts-1 build 3,2026-12-25,2.0,0.0,12.0,0,,24058,903 overflow before the extra iterations; setup -6.0 and hold -3.8 before repair
 cts,cts-1 build 4,2026-12-25,11.7,0.0,4.0,,,24030,macros balanced; clock tree limits met on M5 estimate; 102 padding buffers
-eco,eco-1 on signoff-route-1,2026-12-25,36.0,0.0,6.7,0,,,53 hold buffers; hold SS +20.7 ps; not yet re-signed off
+droute,route-1,2026-12-25,,,,0,7509,24042,double-width clock rule; 5250 Rect Only markers on M5; stopped in iteration 4
+final,route-2,2026-12-25,36.0,0.0,-3.6,0,0,24042,first clean route; extracted clk skew 67.9 ps at SS; one hold miss rst_n to aclk flop
+eco,route-2 eco,2026-12-25,36.0,0.0,6.7,0,0,24055,53 hold buffers; 343 nets routed again
+cts,cts-2 on place-2,2026-12-25,10.4,0.0,6.3,,,23824,clock wires estimated at 18.5 ohm/um and 0.105 fF/um; 1512 hold buffers
+groute,route-3,2026-12-25,5.8,0.0,8.8,0,,23852,setup -7.7 and hold -8.2 before repair; 384 hold buffers
+final,route-3,2026-12-25,52.6,0.0,3.5,0,0,23852,place-2; extracted clk 298.4 ps max and 58.0 ps skew at SS; no ECO needed

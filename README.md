@@ -8,7 +8,7 @@ The picture is the first routed database (run signoff-route-1): the five 128x64 
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through detailed placement are complete and checked at every landing. The back-end stages (clock tree, routing, finish, GDS, ECO and hand-off views) are written, and they have routed the placement of run place-1 with no router violations (run signoff-route-1). That database predates the current synthesis, so it has not been through the full sign-off. The figures below come from commit `f0e8555` unless a row names a run.
+The design is not signed off. The RTL, the testbench and the flow through detailed placement are complete and checked at every landing. The back-end stages (clock tree, routing, finish, GDS, ECO and hand-off views) are written, and they have routed the placement of run place-1 with no router violations (run signoff-route-1). That database predates the current synthesis. The committed flow has since routed place-2 with no violations, setup +52.6 ps at SS and hold +3.5 ps at FF on extracted parasitics, and both clock trees within 350 ps and 80 ps at SS and FF (run route-3), but the sign-off command has not been run on it. The figures below come from commit `f0e8555` unless a row names a run.
 
 Closed:
 - The RTL is bit-exact against the reference model on every case, and the testbench passes all twelve runs. `signoff run --only lock,design,bench,coverage,mutants` passes, and gate-level simulation of the synthesized and the stitched netlists passes from random starts.
@@ -27,12 +27,12 @@ Open:
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 983.04 MHz (1017.25 ps) at SS, 5% OCV, 30 ps setup uncertainty | +36.0 ps worst setup slack, routed and extracted; +67.2 ps placed with ideal clocks | signoff-route-1, place-2 |
-| hold, SS and FF | no negative slack | -1.4 ps at FF on one reset input, routed and extracted | signoff-route-1 |
+| hold, SS and FF | no negative slack | +3.5 ps at FF, +13.8 ps at SS, flow's own extracted report; sign-off saw -1.4 ps on the earlier route | route-3, signoff-route-1 |
 | AXI4-Lite clock | 491.52 MHz (2034.5 ps) | +222.0 ps worst setup slack, placed, ideal clocks | place-2 |
 | running-sum loop slack | reported on the final database | +465.4 ps, placed, ideal clocks | place-2 |
 | search time, P = 4, both passes | under 33,000 cycles | 32,054 cycles | bench workload |
-| clock insertion delay, both clocks, SS and FF | at most 350 ps | FF extracted: clk 146 / 177 / 193 ps, aclk 172 / 181 / 195 ps (min / mean / max); SS estimated: clk 302 / 325 / 348 ps | signoff-route-1, cts-1 |
-| clock skew, both clocks, SS and FF | at most 80 ps | FF extracted: clk 46.8 ps, aclk 22.9 ps; SS estimated: clk 47 ps | signoff-route-1, cts-1 |
+| clock insertion delay, both clocks, SS and FF | at most 350 ps | extracted, max: clk 298.4 ps at SS, 195.2 ps at FF; aclk 272.4 ps at SS, 164.3 ps at FF | route-3 |
+| clock skew, both clocks, SS and FF | at most 80 ps | extracted: clk 58.0 ps at SS, 49.8 ps at FF; aclk 8.7 and 8.1 ps | route-3 |
 | DRC, LVS, routing | clean | pass, 0 router violations | signoff-route-1 |
 | starting utilization | 54% | 54.0% at the floorplan, 54.7% placed | place-2 |
 | outline | about 1.6:1, long side east-west | 251.748 x 170.64 um core, 1.48:1 | place-2 |

@@ -4,7 +4,8 @@ SOURCES_groute := flow/global_route.tcl $(BACKEND_COMMON)
 SOURCES_droute := flow/detail_route.tcl $(BACKEND_COMMON)
 SOURCES_finish := flow/finish.tcl $(BACKEND_COMMON)
 SOURCES_gds := flow/gds.py
-ROUTE_THREADS ?= 8
+# Detailed routing repeats exactly only at a fixed thread count; run route-3 was made at four.
+ROUTE_THREADS ?= 4
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds \

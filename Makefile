@@ -79,7 +79,7 @@ include flow/backend.mk
 # sign-off of the placed database, and the floorplan, scan and reset checks with their fault runs.
 SIGNOFF_CONFIG := signoff/hampi_cpd.toml
 
-.PHONY: ci ci-function ci-checks signoff own-checks
+.PHONY: ci ci-function ci-checks signoff own-checks own-faults
 ci: ci-function ci-place ci-checks
 
 ci-function:
@@ -98,8 +98,9 @@ ci-checks: $(BUILD)/6_place.odb
 # Every script runs even after a miss, and the target fails if any of them failed.
 signoff: $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) own-checks
-	test "$$(cat $(BUILD)/signoff.status)" = 0
+	$(MAKE) own-checks; echo $$? > $(BUILD)/own-checks.status
+	$(MAKE) own-faults; echo $$? > $(BUILD)/own-faults.status
+	test "$$(cat $(BUILD)/signoff.status)$$(cat $(BUILD)/own-checks.status)$$(cat $(BUILD)/own-faults.status)" = 000
 
 own-checks: $(BUILD)/final.odb
 	status=0; \
@@ -111,6 +112,10 @@ own-checks: $(BUILD)/final.odb
 	checks/scan_flush.sh $(BUILD)/final.v build/checks/scan_flush_final || status=1; \
 	checks/reset_x.sh || status=1; \
 	exit $$status
+
+# Each of the scripts above run once on a damaged copy of its input, where it must fail
+own-faults: $(BUILD)/final.odb
+	checks/own_faults.sh $(BUILD) build/checks/own_faults
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SPEF at SS and FF, netlist and constraints. Each Liberty view is written in

@@ -34,11 +34,13 @@ if {![file exists $floorplan_odb]} {
 }
 set check_chains [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : 1}]
 
-# Every instance, taps and macros included, over the core
+# Every instance, taps and macros included, over the core. Filler and decap cells are left out, so
+# that the final database reads like the placed one.
 proc utilization {block} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set core [$block getCoreArea]

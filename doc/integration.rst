@@ -34,6 +34,7 @@ Clocks
 
 - ``aclk`` must be ``clk`` divided by two at the top, with its rising edges on every second rising edge of ``clk``. The block times the two clocks together and synchronizes nothing between them.
 - Both clocks enter at the middle of the north edge. The top must balance the capture buffer and the AXI fabric to the block's mean insertion delay, which the final run reports for each clock and corner. The port budgets count from that mean arrival, so a neighbour whose launching flops are clocked at the same latency sees exactly the budgets below.
+- Mean insertion delay on the extracted layout (run signoff-route-3, clock tree script): ``clk`` 278.8 ps at SS and 175.9 ps at FF, ``aclk`` 267.9 ps at SS and 159.9 ps at FF.
 - ``scan_en`` also drives the test enable of every clock gate. It must be low in functional operation.
 
 Ports
@@ -58,6 +59,8 @@ Ports
      - 2,500 ps in and out at the 10 ns shift clock
 
 Inputs are modelled as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded by 4 fF.
+
+Hold at the inputs is checked with a minimum input delay of 0 ps from the mean clock arrival. The worst input hold margin is +2.9 ps at FF (``scan_in[5]``) and +15.6 ps at SS (``smp_valid``) (run signoff-route-3). The top must therefore launch no input earlier than the mean arrival, and should keep a few ps of its own hold margin on the sample and scan inputs, since flat timing of the top can read a block's internal hold a few ps worse than the block alone.
 
 Power
 =====

@@ -240,10 +240,17 @@ The bin sums of hypotheses 0 and 1 share one 39-bit word (bits 18:0 and 37:19, b
 
 The shipped simulation models of both macros are unusable (the 128x64 has other ports and the 2048x39 ORs each write into the old word). We use our own models with plain writes, registered read data, X on a read that is not enabled, and X on a read of the address being written. Both macros have typical-only timing views, so their arcs get a 10% derate and every figure that rests on them is an estimate.
 
+RTL freeze
+==========
+
+The RTL is frozen as of the first full sign-off run on the routed design (run signoff-route-3 in the run records). The fourteen modules in ``rtl/`` and the parameter ``N_HYP`` = 3 are fixed, and with them the netlist, the outline and the floorplan below: a die of 256.068 x 174.96 um and a core of 251.748 x 170.64 um at a starting utilization of 54%. The runs that led to the freeze called for no further RTL change: the sign-off command's function, logic, timing and layout checks pass on the frozen RTL and its routed layout.
+
+A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in the run records, and it reopens the outline, the floorplan and every check downstream of synthesis.
+
 Floorplan
 =========
 
-The block is one flat macro with its long side east-west. Samples enter on the west edge and flow east through the delay line, the correlators, the moving sums and the CORDICs to the bin-sum banks at the east edge. The figures below are for the first synthesis at ``N_HYP`` = 3. The floorplan script derives the outline again from each new netlist until the outline is fixed at RTL freeze.
+The block is one flat macro with its long side east-west. Samples enter on the west edge and flow east through the delay line, the correlators, the moving sums and the CORDICs to the bin-sum banks at the east edge. The figures below are for the synthesis of the frozen RTL at ``N_HYP`` = 3 (see RTL freeze). The floorplan script derives the outline from the netlist on every run, and with the RTL frozen it gives the outline below each time.
 
 Outline
 -------
@@ -272,7 +279,7 @@ The width follows from the starting utilization of 54%, counted as cells, taps a
    * - die
      - 256.068 x 174.96 um
 
-The width is rounded up to the 54 nm site. The figures are from the synthesis of the committed RTL, which the floorplan script reads on every run. The aspect ratio is 1.48 where the targets ask about 1.6. An upright 2048x39 fixes the height, and 1.6 would need a core 273 um wide at 50% utilization. We keep the 54% and accept 1.48.
+The width is rounded up to the 54 nm site. The figures are from the synthesis of the frozen RTL, which the floorplan script reads on every run (log of the floorplan stage: cells 8,070.0 um2, macros 14,952.4 um2, effective utilization 0.536). The aspect ratio is 1.48 where the targets ask about 1.6. An upright 2048x39 fixes the height, and 1.6 would need a core 273 um wide at 50% utilization. We keep the 54% and accept 1.48.
 
 Macros
 ------

@@ -385,3 +385,5 @@ The constraints are in ps and fF. ``constraints/func.sdc`` covers functional ope
 - All outputs drive 4 fF, about the 0.5 fF input of a port buffer in the neighbouring block and 20 um of wire, since the neighbours abut.
 
 The flow itself leaves ``scan_en`` free, so that repair buffers its net and the shift paths are repaired with the rest.
+
+The SDC sets no transition limit, on clock paths or elsewhere. The kit's Liberty limit of 320 ps holds at every pin, clock pins included, and the sign-off command's electrical check reads it at each corner and mode, so the project has no slew script of its own.

@@ -96,6 +96,6 @@ Runtimes: clock tree 4.5 minutes, global route 6.5, detailed route 47, extractio
 Not checked
 ===========
 
-- The sign-off command was not run on this database. It rests on a copy of the second placement in the work folder, not on the integrated build.
+- The sign-off command was not run on this database in this run. It was run later, on a copy in the integrated build folder, and passed (run signoff-route-3); a clean rebuild gave the same routed database byte for byte.
 - The hold margin left at FF is 3.5 ps, below the 12 ps asked of repair. Extraction took 5 ps from the global route's figure.
 - The macros are black boxes in the GDS, and their timing is from typical views only, so every path through them is an estimate.

@@ -8,7 +8,7 @@ The picture is the routed design of run route-3: the five 128x64 register files 
 
 ## Status
 
-The routed design is signed off: `signoff run signoff/hampi_cpd.toml` gives SIGNOFF PASS on the database of run route-3, and the project's own scripts pass on it (run signoff-route-3). The RTL is frozen (specification, RTL freeze). The figures below come from run signoff-route-3, on the database that the flow of commit `d943c51` built from a clean build folder, unless a row names another run.
+The routed design is signed off: a full `make signoff` from a clean checkout of commit `5cbd65d` rebuilt the design to GDS, and gave SIGNOFF PASS with the project's own scripts and their fault runs passing (run clean-1). It repeated every figure of run signoff-route-3, the first full sign-off of the same routed database, exactly. The RTL is frozen (specification, RTL freeze). The figures below come from run signoff-route-3 and are the same in run clean-1.
 
 Closed:
 - Function: the RTL is bit-exact against the reference model on every case, all twelve bench runs pass, coverage is 99.5% of lines and 98.8% of branches, mutants 26 of 30 and 17 of 20, and gate-level simulation passes on the synthesized and the final netlists.
@@ -44,7 +44,7 @@ Open:
 | SLVT share | at most 28% of cells | 0% | signoff-route-3 |
 | cells | about 48,000 planned, at most 96,000 | 59,609 as the size check counts them (buffers and ties aside), 64,533 routed | signoff-route-3 |
 | line and branch coverage | at least 90% | 99.5% and 98.8% | signoff-route-3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-route-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, also from a clean checkout with `make signoff` | signoff-route-3, clean-1 |
 
 ## Tools
 
@@ -56,7 +56,7 @@ The project needs these tools on the path: `signoff` (the sign-off command, vers
 make ci
 ```
 
-This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS and runs the whole sign-off, the project's own scripts (`make own-checks`) and their fault runs (`make own-faults`), and fails if any of the three fails. From an empty build folder it takes about two hours on 15 cores, most of it detailed routing at four threads, which is pinned because routing repeats exactly only at a fixed thread count.
+This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS and runs the whole sign-off, the project's own scripts (`make own-checks`) and their fault runs (`make own-faults`), and fails if any of the three fails. From an empty build folder it took 95 minutes on 15 cores (run clean-1), half of it detailed routing at four threads, which is pinned because routing repeats exactly only at a fixed thread count.
 
 ## Contents
 

@@ -13,14 +13,12 @@ proc um {dbu} {
 }
 
 # OUTLINE
-# The core is as tall as the 2048x39 macros with a halo above and below, and as wide as the
-# starting utilization asks. Taps and end caps take about 0.4% of the core.
+# The outline is frozen with the RTL. The core is as tall as the 2048x39 macros with a halo above
+# and below, and the width gave 54% utilization on the frozen netlist.
 set halo 2.0
-set utilization 0.54
-set tap_share 0.004
-set row_height 0.27
-set site_width 0.054
 set margin 2.16
+set core_width 251.748
+set core_height 170.64
 
 set cell_area 0.0
 set macro_area 0.0
@@ -33,12 +31,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set tall_macro [$db findMaster fakeram7_2048x39]
-set core_height [expr {ceil(([um [$tall_macro getHeight]] + 2 * $halo) / $row_height) * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, aspect %.2f" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
+puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, aspect %.2f, utilization %.1f%% before taps" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_x0 $margin
 set core_y0 $margin
@@ -54,6 +49,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Macro pins are on M4, whose tracks are 48 nm apart, so every origin is a multiple of 48 nm in y.
 # R0 and MY keep the pins' y, which are on that grid in the LEF.
 set track_y 0.048
+set site_width 0.054
 proc snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
@@ -94,6 +90,7 @@ proc signal_pins {inst} {
 # that holds its read-modify-write logic. The pairs stand back to back, the last one flush with
 # the east edge, and the pair with more connected pins sits nearer the logic.
 set channel 12.0
+set tall_macro [$db findMaster fakeram7_2048x39]
 set wide_width [um [$tall_macro getWidth]]
 set wide_height [um [$tall_macro getHeight]]
 set wide_y [snap [expr {$core_y0 + ($core_height - $wide_height) / 2}] $track_y]

@@ -68,3 +68,9 @@ output_ns = [0.0, 1.000]
 [[goal]]
 figure = "bench_search_cycles"
 max = 32999
+
+# Outline fixed at RTL freeze: a 256.068 x 174.96 um die, from the starting utilization of 54%
+[[goal]]
+figure = "die_area_um2"
+min = 44790
+max = 44810

@@ -93,14 +93,22 @@ ci-checks: $(BUILD)/6_place.odb
 	checks/reset_x.sh
 	checks/reset_x_fault.sh
 
+# N_HYP = 2 BENCH
+# Not in CI. The bench on the RTL built with N_HYP = 2, against cases that the model writes for two
+# hypotheses, then twice on wrong expected words, where it must fail.
+.PHONY: bench-nhyp2
+bench-nhyp2:
+	tests/bench_nhyp2.sh build/nhyp2
+
 # SIGN-OFF
-# Everything from a clean build to GDS, then the sign-off command and the project's own scripts.
-# Every script runs even after a miss, and the target fails if any of them failed.
+# Everything from a clean build to GDS, then the sign-off command, the project's own scripts and the
+# hand-off views. Every step runs even after a miss, and the target fails if any of them failed.
 signoff: $(BUILD)/final.gds
 	signoff run $(SIGNOFF_CONFIG); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) own-checks; echo $$? > $(BUILD)/own-checks.status
 	$(MAKE) own-faults; echo $$? > $(BUILD)/own-faults.status
-	test "$$(cat $(BUILD)/signoff.status)$$(cat $(BUILD)/own-checks.status)$$(cat $(BUILD)/own-faults.status)" = 000
+	$(MAKE) views; echo $$? > $(BUILD)/views.status
+	checks/open_misses.sh $(BUILD); test "$$(cat $(BUILD)/signoff.status)$$(cat $(BUILD)/own-checks.status)$$(cat $(BUILD)/own-faults.status)$$(cat $(BUILD)/views.status)" = 0000
 
 own-checks: $(BUILD)/final.odb
 	status=0; \
@@ -120,8 +128,18 @@ own-faults: $(BUILD)/final.odb
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty and SPEF at SS and FF, netlist and constraints. Each Liberty view is written in
 # a session with its corner alone, since a view written with both loaded takes the slow delays.
+# The top has no copy of the sign-off helper that the SDC sources, so each mode's constraints are
+# handed off per corner with the port budgets resolved to numbers.
 .PHONY: views
 views: $(BUILD)/final.gds $(BUILD)/final.odb
+	rm -rf $(BUILD)/views
+	mkdir -p $(BUILD)/logs
 	CORNER=SS OUT_DIR=$(BUILD) openroad -no_init -exit -log $(BUILD)/logs/views_SS.log flow/views.tcl
 	CORNER=FF OUT_DIR=$(BUILD) openroad -no_init -exit -log $(BUILD)/logs/views_FF.log flow/views.tcl
+	for mode in func scan_shift; do \
+	  for corner in SS FF; do \
+	    MODE=$$mode CORNER=$$corner OUT_DIR=$(BUILD) openroad -no_init -exit \
+	      -log $(BUILD)/logs/handoff_sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; \
+	  done; \
+	done
 	cp $(BUILD)/final.gds $(BUILD)/views/hampi_cpd.gds

@@ -67,6 +67,43 @@ puts [format "  outline %.3f x %.3f um, aspect %.2f, core %.3f x %.3f um" \
 if {$aspect < $aspect_limit} {
   miss [format "outline aspect (east-west over north-south) is %.2f, under %.1f" $aspect $aspect_limit]
 }
+
+# The specification's "about 1.6:1" is read as 1.6 +- 5% on the core. A miss with an outline_aspect
+# row in the pending list stays open and does not fail the check, and a row without a miss fails.
+set core_aspect_target 1.6
+set core_aspect_tolerance 0.05
+set core_aspect_min [expr {$core_aspect_target * (1 - $core_aspect_tolerance)}]
+set core_aspect_max [expr {$core_aspect_target * (1 + $core_aspect_tolerance)}]
+set core_aspect [expr {double([$core dx]) / [$core dy]}]
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+set aspect_listed 0
+if {[catch {open [file join $repository $pending_file]} handle]} {
+  miss "cannot read the pending list $pending_file"
+} else {
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^outline_aspect(\s|$)} $line]} {
+      set aspect_listed 1
+    }
+  }
+  close $handle
+}
+set open_items {}
+if {$core_aspect < $core_aspect_min || $core_aspect > $core_aspect_max} {
+  set aspect_miss [format "core aspect %.3f (%.3f / %.3f um) is outside %.2f to %.2f (1.6 +- 5%%)" \
+    $core_aspect [um [$core dx]] [um [$core dy]] $core_aspect_min $core_aspect_max]
+  puts "  outline_aspect: $aspect_miss"
+  if {$aspect_listed} {
+    lappend open_items "outline_aspect, $aspect_miss, listed in $pending_file"
+  } else {
+    miss "outline_aspect, $aspect_miss, not listed in $pending_file"
+  }
+} else {
+  puts [format "  core aspect %.3f, within %.2f to %.2f" $core_aspect $core_aspect_min $core_aspect_max]
+  if {$aspect_listed} {
+    miss "outline_aspect is met, remove its row from $pending_file"
+  }
+}
+
 set placed_utilization [utilization $block]
 puts [format "  utilization %.1f%% at %s, %.1f%% placed" $floorplan_utilization [file tail $floorplan_odb] $placed_utilization]
 if {abs($floorplan_utilization - $utilization_target) > $utilization_margin} {
@@ -442,6 +479,9 @@ if {$check_chains} {
 }
 
 # VERDICT
+foreach item $open_items {
+  puts "floorplan: OPEN: $item"
+}
 foreach failure $failures {
   puts "floorplan: FAIL: $failure"
 }
@@ -449,5 +489,6 @@ if {[llength $failures]} {
   exit 1
 }
 set chain_summary [expr {$check_chains ? "$chain_count scan chains over $chained flops" : "scan chains not checked"}]
-puts [format "floorplan: pass, aspect %.2f, utilization %.1f%% (placed %.1f%%), %d macros, pins on their sides, %s" \
-  $aspect $floorplan_utilization $placed_utilization [llength $macros] $chain_summary]
+set open_summary [expr {[llength $open_items] ? ", [llength $open_items] listed miss open" : ""}]
+puts [format "floorplan: pass, aspect %.2f, utilization %.1f%% (placed %.1f%%), %d macros, pins on their sides, %s%s" \
+  $aspect $floorplan_utilization $placed_utilization [llength $macros] $chain_summary $open_summary]

@@ -66,4 +66,37 @@ foreach line $expected {
     fail "floorplan.tcl did not report: $line"
   }
 }
-puts "floorplan_fault: pass, floorplan.tcl fails on the R90 macro, the pin on the east edge and the M8 strap"
+
+# PENDING LIST WITHOUT THE ASPECT ROW
+# The original database with a copy of the pending list that lacks the outline_aspect row, so the
+# aspect miss must be the one failure.
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {[catch {open [file join $repository $pending_file]} handle]} {
+  fail "cannot read the pending list $pending_file"
+}
+set rows [lsearch -all -inline -not -regexp [split [read $handle] \n] {^outline_aspect(\s|$)}]
+close $handle
+set damaged_pending $out_dir/pending
+set handle [open $damaged_pending w]
+puts -nonewline $handle [join $rows \n]
+close $handle
+
+set env(ODB) $source_odb
+set env(PENDING) $damaged_pending
+set status [catch {exec openroad -no_init -exit $repository/checks/floorplan.tcl 2>@1} report]
+puts [regsub {\n?child process exited abnormally$} $report {}]
+
+if {[string first "  outline_aspect: core aspect" $report] < 0} {
+  fail "floorplan.tcl reported no aspect miss on $source_odb, so the unlisted miss cannot be shown"
+}
+if {!$status} {
+  fail "floorplan.tcl passed with no outline_aspect row in $damaged_pending"
+}
+set failures [regexp -all -inline -line {^floorplan: FAIL: .*$} $report]
+set failure [lindex $failures 0]
+if {[llength $failures] != 1 || [string first "floorplan: FAIL: outline_aspect, " $failure] != 0 ||
+    [string first "not listed in $damaged_pending" $failure] < 0} {
+  fail "floorplan.tcl did not fail on the unlisted aspect miss alone"
+}
+
+puts "floorplan_fault: pass, floorplan.tcl fails on the R90 macro, the pin on the east edge, the M8 strap and the unlisted aspect miss"

@@ -93,4 +93,4 @@ Not run
 =======
 
 - Equivalence does not compare the scan outputs, since the RTL ties them low; the scan flush covers the chains.
-- The bench tests only ``N_HYP`` = 3, since it does not override parameters. ``N_HYP`` = 2 was compared with the model in a harness outside the repository.
+- The sign-off command runs the bench at ``N_HYP`` = 3 only, since the bench overrides no parameter there. ``make bench-nhyp2`` builds the RTL with ``N_HYP`` = 2 and runs the same twelve runs against cases that the model writes for two hypotheses. All twelve pass, with 29 searches compared and a search time of 31,870 cycles at ``P`` = 4, and the bench fails as it must on the cases for ``N_HYP`` = 3 and on one changed expected word (run record Bench at ``N_HYP`` = 2). Coverage, mutants and gate-level simulation are not run at ``N_HYP`` = 2.

@@ -23,6 +23,5 @@ write_timing_model -library_name hampi_cpd_$corner $views_dir/hampi_cpd_$corner.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/hampi_cpd.lef
   file copy -force $out_dir/final.v $views_dir/hampi_cpd.v
-  file copy -force constraints/func.sdc constraints/scan_shift.sdc $views_dir
 }
 file copy -force $out_dir/final_$corner.spef $views_dir/hampi_cpd_$corner.spef

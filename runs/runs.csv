@@ -14,3 +14,4 @@ groute,route-3,2026-12-25,5.8,0.0,8.8,0,,23852,setup -7.7 and hold -8.2 before r
 final,route-3,2026-12-25,52.6,0.0,3.5,0,0,23852,place-2; extracted clk 298.4 ps max and 58.0 ps skew at SS; no ECO needed
 signoff,signoff-route-3,2026-12-25,52.6,0.0,2.9,0,0,23852,route-3 database; SIGNOFF PASS with --record; power 87.26 mW; drop 1.64% VDD
 signoff,clean-1,2026-12-25,52.6,0.0,2.9,0,0,23852,make signoff from a clean clone of 5cbd65d; SIGNOFF PASS; own scripts and fault runs pass; 95 min
+bench,bench-nhyp2,2026-12-25,,,,,,,N_HYP = 2 build against model cases for two hypotheses; 12 of 12 runs pass; 29 searches compared; 31870 cycles at P = 4; both fault runs fail as required

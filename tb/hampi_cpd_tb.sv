@@ -2,9 +2,14 @@
 module hampi_cpd_tb;
 
   // CONSTANTS
-  localparam int FILL = 640;
-  localparam int PERIOD = 3840;
+  // Only the N_HYP = 2 build (make bench-nhyp2) defines HCPD_N_HYP
+`ifdef HCPD_N_HYP
+  localparam int N_HYP = `HCPD_N_HYP;
+`else
   localparam int N_HYP = 3;
+`endif
+  localparam int FILL = N_HYP == 3 ? 640 : 548;
+  localparam int PERIOD = 3840;
   localparam int SEARCH_LIMIT = 33000;
 
   // D1 and D2 of Search time in the Hampi-CPD specification. Both count clk edges from the edge that
@@ -24,7 +29,8 @@ module hampi_cpd_tb;
   localparam logic [31:0] START_ERROR = 32'h08;
   localparam logic [31:0] LOST = 32'h10;
   localparam logic [31:0] ALL_EVENTS = 32'h1E;
-  localparam logic [31:0] CONFIG_RESET = 32'h0000_0704;
+  localparam logic [31:0] BUILT = (32'd1 << N_HYP) - 1;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_0004 | BUILT << 8;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -91,7 +97,12 @@ module hampi_cpd_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+  // The default build overrides no parameter, so that the same instance also takes a netlist
+`ifdef HCPD_N_HYP
+  hampi_cpd #(.N_HYP(N_HYP)) dut (
+`else
   hampi_cpd dut (
+`endif
     .clk         (clk),
     .aclk        (aclk),
     .rst_n       (rst_n),
@@ -558,12 +569,14 @@ module hampi_cpd_tb;
     return 12'h024 + 12'(16 * hypothesis);
   endfunction
 
+  // HYP_EN bits of hypotheses that are not built are neither stored nor read back
   function automatic logic [31:0] config_word(int periods, int hypotheses);
-    return {21'd0, 3'(hypotheses), 2'd0, 6'(periods)};
+    return {21'd0, 3'(hypotheses & BUILT), 2'd0, 6'(periods)};
   endfunction
 
+  // PEAK_2 and ANGLE_2 read as unmapped, so zero, when only two hypotheses are built
   task automatic check_results(input string what);
-    for (int h = 0; h < N_HYP; h++) begin
+    for (int h = 0; h < 3; h++) begin
       read_expect(peak_address(h), shown[3 + 2 * h], $sformatf("%s PEAK_%0d", what, h));
       read_expect(angle_address(h), shown[4 + 2 * h], $sformatf("%s ANGLE_%0d", what, h));
     end
@@ -589,11 +602,13 @@ module hampi_cpd_tb;
   int pass2_edge = 0;
   int pass2_offset = 0;   // clk cycles from START to pass 2 in the timing search
 
+  string case_dir = "tests/cases";
+
   task automatic load_case(input string name);
     for (int i = 0; i < 9; i++)
       expected[i] = '0;
-    $readmemh({"tests/cases/", name, ".smp"}, samples);
-    $readmemh({"tests/cases/", name, ".exp"}, expected);
+    $readmemh({case_dir, "/", name, ".smp"}, samples);
+    $readmemh({case_dir, "/", name, ".exp"}, expected);
     if (expected[0] < 1 || expected[0] > 40 || expected[1] < 1 || expected[1] > 7 || expected[2] < 1 || expected[2] > 32768)
       fail($sformatf("case %s is missing or unreadable", name));
     case_name = name;
@@ -676,6 +691,8 @@ module hampi_cpd_tb;
     expected[0] = periods;
     expected[1] = 7;
     expected[2] = 1024;
+    for (int i = 3 + 2 * N_HYP; i < 9; i++)
+      expected[i] = '0;
     for (int h = 0; h < N_HYP; h++) begin
       sum_i = 0;
       sum_q = 0;
@@ -739,6 +756,8 @@ module hampi_cpd_tb;
     expected[0] = 5;
     expected[1] = 7;
     expected[2] = FILL + 5 * PERIOD;
+    for (int i = 3 + 2 * N_HYP; i < 9; i++)
+      expected[i] = '0;
     source_depth = expected[2];
     for (int n = 0; n < source_depth; n++)
       samples[n] = '0;
@@ -1516,7 +1535,7 @@ module hampi_cpd_tb;
     write_expect(CONFIG, 32'h0000_0000, 4'b0000, OKAY);
     read_expect(CONFIG, config_word(39, 6), "CONFIG after writes without its lanes");
     write_reg(CONFIG, 32'hFFFF_FFFF);
-    read_expect(CONFIG, 32'h0000_073F, "CONFIG after writing ones");
+    read_expect(CONFIG, config_word(63, 7), "CONFIG after writing ones");
     write_reg(IRQ_EN, 0);
     write_expect(IRQ_EN, 32'hFFFF_FFFF, 4'b1110, OKAY);
     read_expect(IRQ_EN, 0, "IRQ_EN after a write without byte 0");
@@ -1533,7 +1552,7 @@ module hampi_cpd_tb;
     begin_check("unmapped addresses and read-only fields");
     write_reg(IRQ_EN, 32'h06);
     for (int address = 12'h014; address < 12'h100; address += 4) begin
-      if (address == 12'h020 || address == 12'h024 || address == 12'h030 || address == 12'h034 || address == 12'h040 || address == 12'h044)
+      if (address >= 12'h020 && address < 12'h020 + 16 * N_HYP && address % 16 < 8)
         continue;
       read_expect(12'(address), 0, "unmapped");
     end
@@ -1569,11 +1588,16 @@ module hampi_cpd_tb;
     write_expect(CTRL, 1, 4'hF, SLVERR);
     write_reg(CONFIG, config_word(1, 0));
     write_expect(CTRL, 1, 4'hF, SLVERR);
+    if (N_HYP < 3) begin
+      write_reg(CONFIG, 32'h0000_0401);
+      read_expect(CONFIG, config_word(1, 0), "CONFIG with only hypothesis 2 enabled");
+      write_expect(CTRL, 1, 4'hF, SLVERR);
+    end
     watch_quiet(200, "after refused STARTs");
     read_expect(STATUS, 0, "STATUS after refused STARTs");
     read_expect(CONFIG, config_word(1, 0), "CONFIG after refused STARTs");
     source_arm = 1'b0;
-    write_reg(CONFIG, config_word(40, 4));
+    write_reg(CONFIG, config_word(40, 1 << (N_HYP - 1)));
     write_expect(CTRL, 1, 4'hF, OKAY);
     read_expect(STATUS, BUSY, "STATUS after START with 40 periods");
     wait_clk(1);
@@ -1798,6 +1822,8 @@ module hampi_cpd_tb;
       shown[i] = '0;
     end
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    $display("NOTE N_HYP %0d, cases from %s", N_HYP, case_dir);
     case (test_name)
       "workload":        watchdog_edges = 60000;
       "periods1":        watchdog_edges = 40000;

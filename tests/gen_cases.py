@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import math
 import sys
 from pathlib import Path
@@ -12,6 +13,18 @@ import hcpd_model as model  # noqa: E402
 CASE_DIR = ROOT / "tests" / "cases"
 N_HYP = 3
 FILL = model.fill_length(N_HYP)
+
+# The committed cases are for the built N_HYP = 3. Cases for another build go to a folder of
+# their own.
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Write the Hampi-CPD bench cases and their expected registers.")
+    parser.add_argument("--n-hyp", type=int, choices=(2, 3), default=N_HYP)
+    parser.add_argument("--out", type=Path, default=CASE_DIR)
+    ARGS = parser.parse_args()
+    N_HYP = ARGS.n_hyp
+    FILL = model.fill_length(N_HYP)
+    CASE_DIR = ARGS.out
+
 PERIOD = model.PERIOD
 FULL_SCALE = 2047
 RMS_LEVEL = 700.0
@@ -34,11 +47,11 @@ SIGNAL_CASES = {
         "periods": 1, "hyp_en": 2, "numerology": "30k_normal", "timing": 2000,
         "offset": -0.21, "snr_db": 30.0, "depth": FILL + PERIOD, "modulation": 4, "seed": 1102,
     },
-    # The timing is a whole number of 640-sample symbols, so the 13 symbols of the
-    # snapshot replay without a seam and no CP pair straddles the carrier phase jump.
+    # The timing and the depth are whole numbers of 640-sample symbols, so the 13 symbols
+    # of the snapshot replay without a seam and no CP pair straddles the carrier phase jump.
     "periods40": {
         "periods": 40, "hyp_en": 7, "numerology": "15k_extended", "timing": 1920,
-        "offset": 0.33, "snr_db": 20.0, "depth": FILL + 2 * PERIOD, "modulation": 4, "seed": 1103,
+        "offset": 0.33, "snr_db": 20.0, "depth": 640 * -(-(FILL + 2 * PERIOD) // 640), "modulation": 4, "seed": 1103,
         "cyclic": True,
     },
     "search_a": {
@@ -57,12 +70,12 @@ SIGNAL_CASES = {
 
 # Impulse pairs. A product only forms when the taps are exactly 512 and 256 samples
 # long, and its window of equal magnitudes starts at the later impulse. The peak of
-# hypotheses 0 and 2 must therefore be bin 1512 - 640 = 872 and the peak of
-# hypothesis 1 bin 2856 - 640 = 2216, each with angle 0.
+# hypotheses 0 and 2 must therefore be bin 1512 - F (872 at F = 640) and the peak of
+# hypothesis 1 bin 2856 - F (2216), each with angle 0.
 IMPULSE_PAIR_512 = 1000
 IMPULSE_PAIR_256 = 2600
 IMPULSE_VALUE = ((2000, -1500), (-1800, 1700))
-IMPULSE_PEAKS = (872, 2216, 872)
+IMPULSE_PEAKS = (1512 - FILL, 2856 - FILL, 1512 - FILL)
 
 
 # STIMULUS
@@ -93,6 +106,10 @@ def signal_case(case):
     numerology = NUMEROLOGIES[case["numerology"]]
     depth = case["depth"]
 
+    # A build with a smaller fill keeps the first words of the snapshot drawn for N_HYP = 3, so
+    # that both builds search the same signal
+    draw = depth if case.get("cyclic") else depth + model.fill_length(3) - FILL
+
     # Slot boundary at word `timing`
     if case.get("cyclic"):
         assert depth % (numerology["fft"] + numerology["cp"][0]) == 0
@@ -100,11 +117,11 @@ def signal_case(case):
         clean = np.roll(ofdm_slots(rng, numerology, slots, case["modulation"])[:depth], case["timing"])
     else:
         start = -case["timing"] % PERIOD
-        slots = -(-(start + depth) // PERIOD)
-        clean = ofdm_slots(rng, numerology, slots, case["modulation"])[start:start + depth]
+        slots = -(-(start + draw) // PERIOD)
+        clean = ofdm_slots(rng, numerology, slots, case["modulation"])[start:start + draw]
 
     # Carrier offset, channel and noise
-    index = np.arange(depth)
+    index = np.arange(draw)
     clean = clean * np.exp(2j * np.pi * case["offset"] * index / numerology["fft"])
     gains = (1.0, rng.uniform(0.5, 0.9))
     phases = rng.uniform(-np.pi, np.pi, 2)
@@ -112,7 +129,7 @@ def signal_case(case):
     for gain, phase in zip(gains, phases):
         received = gain * np.exp(1j * phase) * clean
         noise_power = np.mean(np.abs(received) ** 2) / 10 ** (case["snr_db"] / 10)
-        noise = rng.standard_normal(depth) + 1j * rng.standard_normal(depth)
+        noise = rng.standard_normal(draw) + 1j * rng.standard_normal(draw)
         antennas.append(received + noise * math.sqrt(noise_power / 2))
 
     # Quantize with clipping
@@ -120,7 +137,7 @@ def signal_case(case):
     parts = []
     for received in antennas:
         parts += [received.real * scale, received.imag * scale]
-    parts = np.floor(np.array(parts) + 0.5)
+    parts = np.floor(np.array(parts) + 0.5)[:, :depth]
     clipped = int(np.count_nonzero((parts > FULL_SCALE) | (parts < -FULL_SCALE - 1)))
     parts = np.clip(parts, -FULL_SCALE - 1, FULL_SCALE).astype(np.int64)
     return parts, clipped

@@ -38,8 +38,15 @@ set_load 4 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set aclk_outside [at_mean_arrival aclk]
+# The flow loads SS and FF in one session. It names the corner whose mean picks the reference
+# register (FF, where hold is repaired), as a session of that corner alone does.
+if {[info exists ::port_budget_corner]} {
+  set clk_outside [at_mean_arrival_at clk $::port_budget_corner]
+  set aclk_outside [at_mean_arrival_at aclk $::port_budget_corner]
+} else {
+  set clk_outside [at_mean_arrival clk]
+  set aclk_outside [at_mean_arrival aclk]
+}
 
 # Sample stream and status
 set sample_inputs [get_ports {smp_valid smp_start smp_data[*]}]

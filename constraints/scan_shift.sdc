@@ -25,10 +25,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_2048x39}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_2048x39}]
 
-# MODE
-# Shift mode holds scan_en high, so every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -37,6 +33,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set aclk_outside [at_mean_arrival aclk]
+
+# Scan enable
+# The tester switches scan_en between the last shift and the capture edge with the budget of a scan
+# input, so its tree to every scan flop and clock gate is timed here at the shift clock.
+set_input_delay {*}$clk_outside -max 2500 [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 
 # Scan chains, seven on clk and the last on aclk
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -250,7 +250,7 @@ A later RTL change needs a reason from a report, a review finding or a failing t
 Floorplan
 =========
 
-The block is one flat macro with its long side east-west. Samples enter on the west edge and flow east through the delay line, the correlators, the moving sums and the CORDICs to the bin-sum banks at the east edge. The figures below are for the synthesis of the frozen RTL at ``N_HYP`` = 3 (see RTL freeze). The floorplan script derives the outline from the netlist on every run, and with the RTL frozen it gives the outline below each time.
+The block is one flat macro with its long side east-west. Samples enter on the west edge and flow east through the delay line, the correlators, the moving sums and the CORDICs to the bin-sum banks at the east edge. The figures below are for the synthesis of the frozen RTL at ``N_HYP`` = 3 (see RTL freeze). The outline below was derived once, from the synthesis of the frozen RTL, and the floorplan script holds it as fixed numbers. A change to synthesis therefore leaves the die, the pins and the grid in place, and the floorplan stage reports the utilization that results.
 
 Outline
 -------
@@ -279,7 +279,7 @@ The width follows from the starting utilization of 54%, counted as cells, taps a
    * - die
      - 256.068 x 174.96 um
 
-The width is rounded up to the 54 nm site. The figures are from the synthesis of the frozen RTL, which the floorplan script reads on every run (log of the floorplan stage: cells 8,070.0 um2, macros 14,952.4 um2, effective utilization 0.536). The aspect ratio is 1.48 where the targets ask about 1.6. An upright 2048x39 fixes the height, and 1.6 would need a core 273 um wide at 50% utilization. We keep the 54% and accept 1.48.
+The width is rounded up to the 54 nm site. The figures are from the synthesis of the frozen RTL (log of the floorplan stage: cells 8,070.0 um2, macros 14,952.4 um2, 53.6% of the core before taps). The die area is 44,801.7 um2. The targets ask for an outline of about 1.6:1, which we read as a core aspect within 5% of 1.6, that is 1.52:1 to 1.68:1 (a core 259.4 to 286.7 um wide at 170.64 um). The frozen core is 1.48:1 and misses it, because an upright 2048x39 fixes the height and 1.6:1 would need a core 273 um wide at 50% utilization. We keep the 54% and carry the miss as the pending row ``outline_aspect``, which the floorplan check reports as open.
 
 Macros
 ------
@@ -378,12 +378,19 @@ The constraints are in ps and fF. ``constraints/func.sdc`` covers functional ope
      - clock of the chain
      - 0 to 2,500
      - 0 to 2,500
+   * - ``scan_en`` (shift)
+     - ``clk``
+     - 0 to 2,500
+     -
 
 - Both resets come from the top's reset synchronizers on their own clocks. They get the 400 ps of the sample port, which also holds if a reset is flopped in the other domain at the next ``clk`` edge.
-- In functional mode ``scan_en`` is held at 0 by case analysis and the scan ports get ordinary budgets on the clock of their chain. In shift mode ``scan_en`` is held at 1, and the functional ports keep their functional budgets.
+- In functional mode ``scan_en`` is held at 0 by case analysis and the scan ports get ordinary budgets on the clock of their chain. In shift mode the functional ports keep their functional budgets.
+- In shift mode ``scan_en`` is timed as an input on ``clk``. The tester switches it between the last shift edge and the capture edge, with the quarter period that a scan input has (2,500 ps of 10,000). Its tree reaches every scan flop's SE and every clock gate's test enable, so the change to capture and back is checked for setup and hold at SS and FF. Its paths into ``aclk`` flops are timed as well, since both clocks shift on aligned edges.
 - All inputs are driven by a ``BUFx2_ASAP7_75t_L``. The capture buffer and the AXI fabric drive the block from a flop or a small buffer at its boundary, and the smallest ordinary buffer of the kit is the weaker of the two.
 - All outputs drive 4 fF, about the 0.5 fF input of a port buffer in the neighbouring block and 20 um of wire, since the neighbours abut.
 
-The flow itself leaves ``scan_en`` free, so that repair buffers its net and the shift paths are repaired with the rest.
+The flow itself leaves ``scan_en`` free, so that repair buffers its net and the shift paths are repaired with the rest. It gives ``scan_en`` the hold budget of shift mode.
+
+Every input port must keep at least 10 ps of hold slack at FF in both modes on extracted parasitics, so that the block does not hand its thinnest margin to the top. From global route on, the flow takes the minimum delay of every input, ``scan_en`` included, 10 ps early and repairs hold with its margin of 12 ps on top. The flow loads SS and FF in one session, while the sign-off timing loads one corner a session and picks the reference register for the port budgets at that corner. The flow therefore picks its reference at FF, where hold is repaired. Its wire capacitance at FF is half the platform's figure, which is what the extraction of the routed block gives for the short nets of hold paths (run route-4 in the run records).
 
 The SDC sets no transition limit, on clock paths or elsewhere. The kit's Liberty limit of 320 ps holds at every pin, clock pins included, and the sign-off command's electrical check reads it at each corner and mode, so the project has no slew script of its own.

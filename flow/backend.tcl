@@ -31,18 +31,68 @@ proc set_clock_wire_rc {} {
   set_wire_rc -clock -resistance 0.0185 -capacitance 0.105
 }
 
-# Every stage after the tree starts here, with propagated clocks and port budgets from the mean arrival.
-# The flow leaves scan_en free, as placement does, so that shift paths keep their hold repair.
+# Wire capacitance at FF, fitted to the extraction of run route-3. The platform's figures put short
+# nets at about twice the extracted capacitance (0.31 against 0.15 fF), which made hold at FF read
+# about 7 ps optimistic on a port path. Setup at SS keeps the platform's figures.
+proc set_fast_wire_rc {} {
+  set platform {M2 0.184542 M3 0.153955 M4 0.189434 M5 0.171593 M6 0.176146 M7 0.147030}
+  foreach {layer capacitance} $platform {
+    set_layer_rc -corner FF -layer $layer -capacitance [expr {0.5 * $capacitance}]
+  }
+}
+
+# Register nearest the mean arrival at one corner, picked as at_mean_arrival picks it in a session
+# of that corner alone. With SS and FF loaded, at_mean_arrival takes the register nearest both
+# means, and at FF that launched the inputs 9 ps later than the sign-off session of FF does.
+proc at_mean_arrival_at {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    return [list -clock $name]
+  }
+  set mean [dict get $means $corner]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} continue
+    lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+  }
+  set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+  set ::port_reference($name) [list -clock $name -reference_pin $pin]
+  return $::port_reference($name)
+}
+
+# Port budgets for the flow. The SDC's minimum input delay is 0 on every input, and the
+# specification asks 10 ps of hold at each input port on extracted parasitics, so the flow takes
+# every input 10 ps early and repairs with its usual margin on top. The flow also leaves scan_en
+# free, as placement does, so that shift paths keep their hold repair, and gives it the hold
+# budget of shift mode.
+proc read_port_constraints {} {
+  set ::port_budget_corner FF
+  read_constraints constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  foreach port [all_inputs] {
+    set paths [find_timing_paths -path_delay min -from $port -group_path_count 1]
+    if {![llength $paths]} continue
+    set clock [get_name [get_property [lindex $paths 0] startpoint_clock]]
+    if {[get_full_name $port] eq $clock} continue
+    set_input_delay {*}$::port_reference($clock) -min -10 $port
+  }
+  set_input_delay {*}$::port_reference(clk) -min -10 [get_ports scan_en]
+}
+
+# Every stage after the tree starts here, with propagated clocks and port budgets from the mean
+# arrival at FF.
 proc read_routed_stage {odb} {
   global out_dir rc_tcl dont_use
   read_db $out_dir/$odb
   read_corners
-  set ::clock_tree_built 1
-  read_constraints constraints/func.sdc
-  unset_case_analysis [get_ports scan_en]
   source $rc_tcl
+  set_fast_wire_rc
   set_clock_wire_rc
   set_dont_use $dont_use
+  set ::clock_tree_built 1
+  estimate_parasitics -placement
+  read_port_constraints
 }
 
 proc scene_slack {scene side} {

@@ -14,6 +14,9 @@ set_global_routing_layer_adjustment M4-M7 0.20
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The reference registers were picked on placement estimates, so pick them again on the routes.
+read_port_constraints
 puts "[summary_line 8_groute] (before repair)"
 
 # REPAIR

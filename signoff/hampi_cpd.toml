@@ -62,6 +62,11 @@ modes = ["scan_shift"]
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
+name = "scan_en"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
 name = "smp_*"
 modes = ["scan_shift"]
 input_ns = [0.0, 0.400]

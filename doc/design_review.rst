@@ -55,7 +55,7 @@ First review
      - Macro inputs need 63 ps of hold with derate and uncertainty against 30 to 45 ps of clock-to-output at FF.
      - minor
      - Hold buffers planned at about 216 macro pins, with room in the channels.
-     - sign-off hold at FF on the routed design: +2.9 ps, no macro pin the worst (run signoff-route-3)
+     - sign-off hold at FF on the routed design: +10.2 ps, no macro pin the worst (run signoff-route-4)
    * - M3
      - The stock 10 um halo does not fit the strip beside the 2048x39 band.
      - minor
@@ -65,7 +65,7 @@ First review
      - The ``aclk`` tree is 150 to 250 ps shorter than the ``clk`` tree, which costs hold on every ``aclk`` to ``clk`` bit at FF.
      - minor
      - ``aclk`` is padded at its root until its mean insertion is within 80 ps of ``clk``.
-     - clock tree script at SS and FF: means of ``aclk`` and ``clk`` 10.9 and 15.9 ps apart (run signoff-route-3)
+     - clock tree script at SS and FF: means of ``aclk`` and ``clk`` 10.4 and 15.7 ps apart (run signoff-route-4)
    * - M5
      - A CONFIG write during a search changes the pass length under the core.
      - minor

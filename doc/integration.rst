@@ -2,40 +2,108 @@
 Hampi-CPD integration notes
 ==============================
 
-These notes are for the owner of the chip top. They give what the top must provide to Hampi-CPD and what the block assumes of its neighbours. The ports and registers are in the interface description (Hampi-CPD interface).
+These notes are for the owner of the chip top. They give what the top receives from Hampi-CPD, what it must provide, and what the block assumes of its neighbours. The ports and registers are in the interface description (Hampi-CPD interface). Every figure names its run in the run records. Runs signoff-route-4 and the clean run of the release give the same database and the same figures.
 
 Views
 =====
 
-``make views`` writes the hand-off views from the final database into ``build/hampi_cpd/views``:
+``make signoff`` writes the hand-off views from the final database into ``build/hampi_cpd/views`` (``make views`` alone writes them again):
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - how it is made
    * - layout
      - ``hampi_cpd.gds``
+     - streamed from the final DEF with the kit's cell layouts
    * - abstract
      - ``hampi_cpd.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
    * - timing, SS and FF
-     - ``hampi_cpd_SS.lib``, ``hampi_cpd_FF.lib``, each written in a session with one corner
+     - ``hampi_cpd_SS.lib``, ``hampi_cpd_FF.lib``
+     - ``write_timing_model`` in functional mode, one session a corner, without input drivers
    * - netlist
      - ``hampi_cpd.v``
+     - final netlist, without fill, decap and taps
    * - parasitics, SS and FF
      - ``hampi_cpd_SS.spef``, ``hampi_cpd_FF.spef``
-   * - constraints
-     - ``func.sdc``, ``scan_shift.sdc``
+     - extracted once with the kit's single set of rules
+   * - constraints, both modes, SS and FF
+     - ``hampi_cpd_func_SS.sdc`` and so on
+     - ``flow/handoff_sdc.tcl``, from the block's SDC with every budget resolved to a number
 
-Every figure that rests on the SRAM macros is an estimate, because their Liberty views are typical only and carry a 10% derate.
+What the views leave out or state differently:
+
+- The GDS holds empty cells for ``fakeram7_2048x39`` and ``fakeregfile_128x64``. The top supplies the macro layouts.
+- The LEF's metal obstructions end 2.19 um short of the east die edge on M1 to M7. The block has no shapes in that strip (the nearest is at x = 253.70 um), but the top should not route through it, since the bank macros' halos end there.
+- The Liberty ``area`` is the placed cell area (23,533 um2), not the outline (44,801.7 um2). The supply pins are listed as plain input pins, and the netlist has no supply ports.
+- The Liberty views cover functional mode only. Shift mode, ``scan_en`` included, can only be timed flat with the netlist and SPEF.
+- Timed through the Liberty view, the block reads better than flat with the same constraints: setup by 3 to 38 ps at SS and 2 to 21 ps at FF, hold by 7 to 22 ps at SS and 1 to 14 ps at FF (read-back of run views-1). The top should therefore sign off its ports flat, or keep that much margin when it uses the views.
+
+Constraints
+-----------
+
+The block's own SDC (``constraints/func.sdc``, ``constraints/scan_shift.sdc``) sources a helper of the sign-off tool and counts each port budget from a register near the mean clock arrival at that corner. The top has neither the helper nor the block's registers, so the hand-off files give each budget against the clock at the block's clock port, with the mean arrival at that corner added to an input delay and taken from an output delay. They are read with the top's own clock arrival at the block's pins, and nothing is added for the tree inside the block. The per-port slack from them differs from the block's own by up to 22 ps at SS and 13 ps at FF, since the block's SDC takes the early or late arrival of one register where the hand-off files take the mean.
 
 Clocks
 ======
 
-- ``aclk`` must be ``clk`` divided by two at the top, with its rising edges on every second rising edge of ``clk``. The block times the two clocks together and synchronizes nothing between them.
-- Both clocks enter at the middle of the north edge. The top must balance the capture buffer and the AXI fabric to the block's mean insertion delay, which the final run reports for each clock and corner. The port budgets count from that mean arrival, so a neighbour whose launching flops are clocked at the same latency sees exactly the budgets below.
-- Mean insertion delay on the extracted layout (run signoff-route-3, clock tree script): ``clk`` 278.8 ps at SS and 175.9 ps at FF, ``aclk`` 267.9 ps at SS and 159.9 ps at FF.
-- ``scan_en`` also drives the test enable of every clock gate. It must be low in functional operation.
+``aclk`` must be ``clk`` divided by two at the top, with its rising edges on every second rising edge of ``clk``. The block times the two clocks together and synchronizes nothing between them. Both clocks enter at the middle of the north edge.
+
+The port budgets count from the mean clock arrival at the registers. The top must balance the capture buffer and the AXI fabric to these means, and then a neighbour sees exactly the budgets below (run signoff-route-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 256.3 ps
+     - 196.3 ps
+     - 162.5 ps
+   * - ``aclk``
+     - 249.3 ps
+     - 186.0 ps
+     - 149.3 ps
+
+Insertion delay and skew at the register clock pins, from the clock tree script on the extracted layout (run signoff-route-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - sinks
+     - shortest
+     - longest
+     - skew
+   * - ``clk``, SS
+     - 7,018
+     - 240.3 ps
+     - 298.1 ps
+     - 57.8 ps
+   * - ``clk``, FF
+     - 7,018
+     - 145.2 ps
+     - 195.0 ps
+     - 49.8 ps
+   * - ``aclk``, SS
+     - 224
+     - 263.8 ps
+     - 272.8 ps
+     - 9.0 ps
+   * - ``aclk``, FF
+     - 224
+     - 155.9 ps
+     - 164.4 ps
+     - 8.5 ps
+
+The script's mean of the slow arrivals puts ``aclk`` 10.4 ps before ``clk`` at SS and 15.7 ps before it at FF.
+
+The running sum of each moving-sum unit is the one single-cycle loop of the datapath. Its worst slack is +458.9 ps at SS (run signoff-route-4, loop slack script).
 
 Ports
 =====
@@ -44,30 +112,111 @@ Ports
    :header-rows: 1
 
    * - ports
+     - clock
      - budget at the boundary
+     - worst hold at FF
+     - worst hold at SS
    * - ``smp_*``
-     - arrive at most 400 ps after the ``clk`` edge
+     - ``clk``
+     - arrive at most 400 ps after the edge
+     - +26.9 ps
+     - +68.6 ps
    * - ``st_*``
-     - required at most 450 ps after the ``clk`` edge, driven straight from flops
+     - ``clk``
+     - required at most 450 ps after the edge, driven from flops
+     -
+     -
    * - ``axi_*`` inputs and outputs
-     - 1,100 ps of the 2,034 ps ``aclk`` period
+     - ``aclk``
+     - 1,100 ps of the 2,034.5 ps period
+     - +22.2 ps
+     - +59.5 ps
    * - ``irq``
-     - 1,000 ps on ``aclk``
-   * - ``rst_n``, ``aresetn``
-     - synchronous, from the top's reset synchronizers, 400 ps, at least 4 ``clk`` and 2 ``aclk`` cycles low
-   * - ``scan_*``
-     - 2,500 ps in and out at the 10 ns shift clock
+     - ``aclk``
+     - 1,000 ps
+     -
+     -
+   * - ``rst_n``
+     - ``clk``
+     - 400 ps
+     - +29.3 ps
+     - +51.6 ps
+   * - ``aresetn``
+     - ``aclk``
+     - 400 ps
+     - +32.6 ps
+     - +88.3 ps
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - 400 ps in functional mode, 2,500 ps in shift mode
+     - +20.8 ps
+     - +74.3 ps
+   * - ``scan_in[7]``
+     - ``aclk``
+     - as above
+     - +36.8 ps
+     - +79.9 ps
+   * - ``scan_en``
+     - ``clk``
+     - 2,500 ps in shift mode, held low in functional mode
+     - +23.8 ps
+     - +60.0 ps
+   * - ``scan_out``
+     - clock of the chain
+     - 450 ps in functional mode, 2,500 ps in shift mode
+     -
+     -
 
-Inputs are modelled as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded by 4 fF.
+Inputs are modelled as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded by 4 fF. Hold is checked with a minimum input delay of 0 ps from the mean arrival, and every input keeps at least 20.8 ps at FF in both modes (run route-4, one corner a session on the extracted layout). Outputs keep at least 47.0 ps of hold at FF against a minimum output delay of 0 ps. The block's thinnest hold margin, +10.2 ps at FF, lies inside it (run signoff-route-4). Flat timing of a top can read a block's internal hold a few ps worse than the block alone, so the top should time the block flat at least once.
 
-Hold at the inputs is checked with a minimum input delay of 0 ps from the mean clock arrival. The worst input hold margin is +2.9 ps at FF (``scan_in[5]``) and +15.6 ps at SS (``smp_valid``) (run signoff-route-3). The top must therefore launch no input earlier than the mean arrival, and should keep a few ps of its own hold margin on the sample and scan inputs, since flat timing of the top can read a block's internal hold a few ps worse than the block alone.
+Resets
+======
+
+Both resets are synchronous and active low, and come from the top's reset synchronizers on their own clocks. ``rst_n`` must be low for at least 4 ``clk`` cycles, and ``aresetn`` for at least 2 ``aclk`` cycles. Either may be asserted alone, in any order. ``rst_n`` alone stops a search and keeps the registers readable; ``aresetn`` alone clears the registers and aborts a search with no done event. Release in any order is safe, because each reset is flopped into the other domain and clears every crossing toggle while either is low. The specification (Resets and clocks) gives the effect of each.
+
+Scan
+====
+
+The block has eight scan chains of SDFH flops, stitched by location, shifted at 100 MHz on both clocks with edges aligned. ``scan_en`` high selects shift, and it also opens every clock gate through its test enable. It must be low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ports
+   * - 0, 2, 4
+     - ``clk``
+     - 1,000
+     - ``scan_in[k]``, ``scan_out[k]``
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 1,001
+     - ``scan_in[k]``, ``scan_out[k]``
+   * - 7
+     - ``aclk``
+     - 224
+     - ``scan_in[7]``, ``scan_out[7]``
+
+Each flop inverts the shifted bit, since SDFH has only a QN output, so a chain inverts as many times as it has flops (odd for chains 1, 3, 5 and 6). No chain crosses a clock or needs a lockup latch. The tester switches ``scan_en`` between the last shift edge and the capture edge within 2,500 ps of the ``clk`` edge. In shift mode its tree meets setup by 5.15 ns at SS (run signoff-route-4) and hold by 23.8 ps at FF (run route-4). The chain lengths are written to ``scan_chains.txt`` in the build folder, and the scan flush script shifts a pattern through every chain of the final netlist.
 
 Power
 =====
 
-The block's supply pins are its M7 straps, 0.544 um wide, running north-south across the whole core in VDD and VSS pairs, one pair every 10.8 um. M8 and M9 are left empty for the top's grid. The block's static drop is judged with the feed points where an assumed top grid of horizontal M8 straps, VDD and VSS alternating every 10.8 um (a pitch of 21.6 um for each net), crosses the M7 pins of the same net (192 points for each net, listed by ``flow/feed_points.tcl`` in the sign-off configuration). A coarser top grid adds its own drop to the block's, and the 3% budget of each rail is shared between the two levels.
+The block's supply pins are its M7 straps, 0.544 um wide, running north-south across the whole core in VDD and VSS pairs, 24 of each at a pitch of 10.8 um. M8 and M9 are left empty for the top's grid. The block's static drop is judged with the feed points where an assumed top grid of horizontal M8 straps, VDD and VSS alternating every 10.8 um (a pitch of 21.6 um for each net), crosses the M7 pins of the same net (192 points for each net, listed by ``flow/feed_points.tcl`` in the sign-off configuration). On that grid the block drops 1.64% on VDD and 1.60% on VSS (run signoff-route-4). The 3% budget of each rail is shared between the two levels, so the top's grid down to these points may drop 1.36% at most.
+
+The block takes 87.32 mW at TT on the bench workload (a search at P = 4 with both clocks at speed), 56.53 mW of it in the macros (run signoff-route-4). The macro figures come from their typical Liberty views, and glitch power is left out.
 
 Floorplan
 =========
 
-The outline, macro places and pin sides are given in the specification (Hampi-CPD specification, Floorplan). The outline is fixed at RTL freeze. Samples enter on the west edge, so the capture buffer should abut it, and the AXI4-Lite fabric reaches the north edge.
+The die is 256.068 x 174.96 um and is fixed since the RTL freeze (specification, Outline). Samples enter on the west edge on M4 (``smp_*``, ``st_*``), so the capture buffer should abut it. The AXI4-Lite ports, the resets, ``irq`` and both clocks are on the north edge on M5, west of the bank band, and the scan ports on the south edge on M5. The east edge has no pins. The core is 1.48:1 where about 1.6:1 was asked, which is listed as an open miss.
+
+Estimates
+=========
+
+- Every path into or out of the SRAM macros rests on their typical views with a 10% derate, at every corner.
+- Power and drop rest on the same views and on the assumed M8 grid.
+- One set of extraction rules serves both corners.
+- DRC ran on 94 of the die's 468 windows, and no LVS deck exists for the kit (the sign-off tool traces the metal to the cell pins).

@@ -72,7 +72,7 @@ From ``signoff run --only design,bench,coverage,mutants`` on the bench as commit
 Mutants that survive
 ====================
 
-The same seven survive in every run so far, the full sign-off run on the routed design included (run signoff-route-3: numbers 5, 9, 10 and 13 of the draw over all modules, 90, 92 and 105 of the control draw). Each survivor was worked through by hand. None of them changes a value at a port, so no port-level test can catch them, and the bench, which may not reach inside the design, has no better test for them. They stay listed here as a weakness of the bench: a fault of the same kind would pass it too.
+The same seven survive in every run so far, the full sign-off runs on the routed design included (runs signoff-route-3 and signoff-route-4: numbers 5, 9, 10 and 13 of the draw over all modules, 90, 92 and 105 of the control draw). Each survivor was worked through by hand. None of them changes a value at a port, so no port-level test can catch them, and the bench, which may not reach inside the design, has no better test for them. They stay listed here as a weakness of the bench: a fault of the same kind would pass it too.
 
 - A clock gate held open, or not forced open in reset (peak unit, bin-sum unit, CORDICs). The extra clocking only moves pipeline data that is cleared, masked or refilled before an output uses it, and the peak unit has no reset flops.
 - Delay stage 3 written while no pass runs. The slot is rewritten by the next pass before it is read, and products are zero while ``n < L``.
@@ -87,7 +87,7 @@ Two branches are not reached by the bench, as ``coverage/uncovered.txt`` lists:
 Sign-off on the routed design
 =============================
 
-The full sign-off run on the routed design (run signoff-route-3) repeated the bench, coverage and mutant figures above, and passed gate-level simulation of the synthesized and the final netlists (twelve runs each, from random starts and from all ones), equivalence of the RTL and the final netlist with ``scan_en`` at 0, and the crossings check. The project's scan flush ran on the final netlist: all eight chains (7,228 flops) shift their patterns in exactly their lengths. The four-state reset run passed on the RTL. Each of the project's scripts was seen to fail on a damaged input (``make own-faults``).
+The full sign-off runs on the routed design (runs signoff-route-3 and signoff-route-4) repeated the bench, coverage and mutant figures above, and passed gate-level simulation of the synthesized and the final netlists (twelve runs each, from random starts and from all ones), equivalence of the RTL and the final netlist with ``scan_en`` at 0, and the crossings check. The project's scan flush ran on the final netlist: all eight chains (7,228 flops) shift their patterns in exactly their lengths. The four-state reset run passed on the RTL. Each of the project's scripts was seen to fail on a damaged input (``make own-faults``).
 
 Not run
 =======

@@ -15,3 +15,7 @@ final,route-3,2026-12-25,52.6,0.0,3.5,0,0,23852,place-2; extracted clk 298.4 ps 
 signoff,signoff-route-3,2026-12-25,52.6,0.0,2.9,0,0,23852,route-3 database; SIGNOFF PASS with --record; power 87.26 mW; drop 1.64% VDD
 signoff,clean-1,2026-12-25,52.6,0.0,2.9,0,0,23852,make signoff from a clean clone of 5cbd65d; SIGNOFF PASS; own scripts and fault runs pass; 95 min
 bench,bench-nhyp2,2026-12-25,,,,,,,N_HYP = 2 build against model cases for two hypotheses; 12 of 12 runs pass; 29 searches compared; 31870 cycles at P = 4; both fault runs fail as required
+floorplan,route-4,2026-12-25,,,,,,,outline as fixed numbers; floorplan database identical to route-3
+groute,route-4,2026-12-25,6.4,0.0,10.9,0,,23877,inputs timed 10 ps early for hold; FF wires at half the platform's capacitance; 728 hold buffers
+final,route-4,2026-12-25,56.4,0.0,8.8,0,0,23877,flow report with inputs 10 ps early; worst input hold at FF +20.8 ps extracted
+signoff,signoff-route-4,2026-12-25,56.4,0.0,10.2,0,0,23877,route-4 database; SIGNOFF PASS with --record; scan_en timed in shift mode; power 87.32 mW

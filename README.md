@@ -4,47 +4,51 @@ Hampi-CPD is the cyclic-prefix timing and frequency acquisition engine of an LTE
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed design of run route-3: the five 128x64 register files in a column at the west edge, the two pairs of 2048x39 bin-sum banks at the east edge, the datapath between them, and the M7 supply pins running north-south.
+The picture is the routed design of run route-4: the five 128x64 register files in a column at the west edge, the two pairs of 2048x39 bin-sum banks at the east edge, the datapath between them, and the M7 supply pins running north-south.
 
-## Status
+## Release 1.0
 
-The routed design is signed off: a full `make signoff` from a clean checkout of commit `5cbd65d` rebuilt the design to GDS, and gave SIGNOFF PASS with the project's own scripts and their fault runs passing (run clean-1). It repeated every figure of run signoff-route-3, the first full sign-off of the same routed database, exactly. The RTL is frozen (specification, RTL freeze). The figures below come from run signoff-route-3 and are the same in run clean-1.
+Release 1.0 is the routed design of run route-4, built by the flow of commit `c98b3e9` on the RTL frozen since run signoff-route-3. Every figure below comes from run signoff-route-4 on that database, or from the run named beside it. The design passes the sign-off command (SIGNOFF PASS) and the project's own scripts, and it misses one target, the outline aspect, for the reason given below. It is therefore released with that miss open, not as fully signed off. A clean `make signoff` of the release commit, with the views and `signoff run --release` on the same build, is recorded in run release-1.0.
 
 Closed:
-- Function: the RTL is bit-exact against the reference model on every case, all twelve bench runs pass, coverage is 99.5% of lines and 98.8% of branches, mutants 26 of 30 and 17 of 20, and gate-level simulation passes on the synthesized and the final netlists.
+- Function: the RTL is bit-exact against the reference model on every case, all twelve bench runs pass at `N_HYP` = 3 and at `N_HYP` = 2 (run bench-nhyp2), coverage is 99.5% of lines and 98.8% of branches, mutants 26 of 30 and 17 of 20, and gate-level simulation passes on the synthesized and the final netlists.
 - Logic: structure, crossings, equivalence of the RTL and the final netlist, and the rtl check pass.
-- Timing: setup, hold, pulse width, slew and capacitance are met at SS, TT and FF in both modes on extracted parasitics.
-- Layout: routing, DRC, LVS, the supply grid, the macros and the placement pass; power is 87.26 mW on the workload and the static drop 1.64% (VDD) and 1.60% (VSS) against 3%.
+- Timing: setup, hold, pulse width, slew and capacitance are met at SS, TT and FF in both modes on extracted parasitics. Every input port keeps at least 20.8 ps of hold at FF in both modes, and `scan_en` is timed in shift mode (run route-4).
+- Layout: routing, DRC, LVS, the supply grid, the macros and the placement pass, and the outline is fixed at 256.068 x 174.96 um. Power is 87.32 mW on the workload and the static drop 1.64% (VDD) and 1.60% (VSS) against 3%.
 - The project's scripts (clock trees at SS and FF, SLVT share, running-sum loop slack, floorplan and scan targets, scan flush on the final netlist, four-state reset) pass, and each was seen to fail on a damaged input.
+- Hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, and stand-alone constraints of both modes at SS and FF, read back once (run views-1, integration notes).
 
 Open:
-- The outline is 1.48:1 where the targets ask about 1.6:1, because the upright 2048x39 macros fix the height at 54% utilization (specification, Floorplan). It stands as the pending row `outline_aspect`.
-- The placed design holds 64,533 cells after the tree and repair where about 48,000 were planned, because the third hypothesis is built (run synth-cell-count).
-- Hold at FF is met by only 2.9 ps, on a scan input (integration notes, Ports).
-- Seven mutants survive that change no port value; no port-level test catches them (verification notes, Mutants that survive).
+- `outline_aspect`: the core is 1.475:1 where about 1.6:1 (1.52 to 1.68) is asked. The upright 2048x39 macros, 166.6 um tall, fix the core at 170.64 um, and 1.6:1 would need a core 273 um wide at 50% utilization in place of 54%. The floorplan check reports it as an open miss, listed in `signoff/pending`.
+- Cells: 64,877 routed where about 48,000 were planned, because the third hypothesis is built (run synth-cell-count).
+- Seven mutants survive that change no port value, and no port-level test catches them (verification notes, Mutants that survive).
+- The Liberty views read up to 38 ps better than flat timing and cover functional mode only (integration notes, Views).
+- Figures that rest on the SRAM macros use their typical views only, and DRC ran on 94 of 468 windows.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 983.04 MHz (1017.25 ps) at SS, 5% OCV, 30 ps setup uncertainty | +52.6 ps worst setup slack, routed and extracted | signoff-route-3 |
-| hold, SS, TT and FF | no negative slack | +2.9 ps at FF, +10.2 ps at TT, +15.6 ps at SS | signoff-route-3 |
-| AXI4-Lite clock | 491.52 MHz (2034.5 ps) | +163.0 ps worst setup slack of the aclk path group at SS (rst_n into an aclk flop), routed and extracted | signoff-route-3 |
-| scan shift | 100 MHz | +7,264.8 ps setup at SS; hold as above | signoff-route-3 |
-| running-sum loop slack | reported on the final database | +459.5 ps at SS, extracted | signoff-route-3 |
-| search time, P = 4, both passes | under 33,000 cycles | 32,054 cycles | signoff-route-3 (bench workload) |
-| clock insertion delay, both clocks, SS and FF | at most 350 ps | clk 298.4 ps at SS, 195.2 ps at FF; aclk 272.4 ps at SS, 164.3 ps at FF | signoff-route-3 |
-| clock skew, both clocks, SS and FF | at most 80 ps | clk 58.0 ps at SS, 49.8 ps at FF; aclk 8.7 and 8.1 ps | signoff-route-3 |
-| mean insertion, aclk against clk | within 80 ps | 10.9 ps at SS, 15.9 ps at FF | signoff-route-3 |
-| DRC, LVS, routing | clean | pass, 0 router violations | signoff-route-3 |
-| power, workload | reported | 87.26 mW at TT (56.53 mW in the macros) | signoff-route-3 |
-| static IR drop | 3% per rail | 1.64% VDD, 1.60% VSS at the feed points of an assumed M8 grid | signoff-route-3 |
-| starting utilization | 54% | 54.0% at the floorplan, 55.5% routed (fill and decap aside) | signoff-route-3 |
-| outline | about 1.6:1, long side east-west | 251.748 x 170.64 um core, 1.48:1 | signoff-route-3 |
-| SLVT share | at most 28% of cells | 0% | signoff-route-3 |
-| cells | about 48,000 planned, at most 96,000 | 59,609 as the size check counts them (buffers and ties aside), 64,533 routed | signoff-route-3 |
-| line and branch coverage | at least 90% | 99.5% and 98.8% | signoff-route-3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, also from a clean checkout with `make signoff` | signoff-route-3, clean-1 |
+| core clock | 983.04 MHz (1017.25 ps) at SS, 5% OCV, 30 ps setup uncertainty | +56.4 ps worst setup slack, routed and extracted | signoff-route-4 |
+| hold, SS, TT and FF | no negative slack | +10.2 ps at FF, +18.5 ps at TT, +31.7 ps at SS | signoff-route-4 |
+| hold at the input ports, FF, both modes | at least 10 ps | +20.8 ps (`scan_in[0]`) | route-4 |
+| AXI4-Lite clock | 491.52 MHz (2034.5 ps) | +164.7 ps worst setup slack of the aclk path group at SS (rst_n into an aclk clock gate), routed and extracted | signoff-route-4 |
+| scan shift | 100 MHz, `scan_en` timed | +5.15 ns setup at SS (`scan_en`); hold as above | signoff-route-4 |
+| running-sum loop slack | reported on the final database | +458.9 ps at SS, extracted | signoff-route-4 |
+| search time, P = 4, both passes | under 33,000 cycles | 32,054 cycles | signoff-route-4 (bench workload) |
+| clock insertion delay, both clocks, SS and FF | at most 350 ps | clk 298.1 ps at SS, 195.0 ps at FF; aclk 272.8 ps at SS, 164.4 ps at FF | signoff-route-4 |
+| clock skew, both clocks, SS and FF | at most 80 ps | clk 57.8 ps at SS, 49.8 ps at FF; aclk 9.0 and 8.5 ps | signoff-route-4 |
+| mean insertion, aclk against clk | within 80 ps | 10.4 ps at SS, 15.7 ps at FF | signoff-route-4 |
+| DRC, LVS, routing | clean | pass, 0 router violations | signoff-route-4 |
+| power, workload | reported | 87.32 mW at TT (56.53 mW in the macros) | signoff-route-4 |
+| static IR drop | 3% per rail | 1.64% VDD, 1.60% VSS at the feed points of an assumed M8 grid | signoff-route-4 |
+| starting utilization | 54% | 53.6% before taps at the floorplan, 55.6% routed (fill and decap aside) | route-4, signoff-route-4 |
+| die | fixed at RTL freeze, 44,790 to 44,810 um2 | 256.068 x 174.96 um, 44,801.7 um2 | signoff-route-4 |
+| outline | about 1.6:1 (1.52 to 1.68), long side east-west | 251.748 x 170.64 um core, 1.475:1, open | signoff-route-4 |
+| SLVT share | at most 28% of cells | 0% (one cell) | signoff-route-4 |
+| cells | about 48,000 planned, at most 96,000 | 59,609 as the size check counts them (buffers and ties aside), 64,877 routed | signoff-route-4 |
+| line and branch coverage | at least 90% | 99.5% and 98.8% | signoff-route-4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-route-4 |
 
 ## Tools
 
@@ -56,7 +60,7 @@ The project needs these tools on the path: `signoff` (the sign-off command, vers
 make ci
 ```
 
-This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS and runs the whole sign-off, the project's own scripts (`make own-checks`) and their fault runs (`make own-faults`), and fails if any of the three fails. From an empty build folder it took 95 minutes on 15 cores (run clean-1), half of it detailed routing at four threads, which is pinned because routing repeats exactly only at a fixed thread count.
+This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS and runs the whole sign-off, the project's own scripts (`make own-checks`), their fault runs (`make own-faults`) and the hand-off views (`make views`). It prints each listed miss as open and fails if any of the four steps fails. From an empty build folder it takes about 100 minutes on 15 cores, half of it detailed routing at four threads, which is pinned because routing repeats exactly only at a fixed thread count. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2 (not in CI, about a minute).
 
 ## Contents
 

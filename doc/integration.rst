@@ -38,14 +38,14 @@ What the views leave out or state differently:
 
 - The GDS holds empty cells for ``fakeram7_2048x39`` and ``fakeregfile_128x64``. The top supplies the macro layouts.
 - The LEF's metal obstructions end 2.19 um short of the east die edge on M1 to M7. The block has no shapes in that strip (the nearest is at x = 253.70 um), but the top should not route through it, since the bank macros' halos end there.
-- The Liberty ``area`` is the placed cell area (23,533 um2), not the outline (44,801.7 um2). The supply pins are listed as plain input pins, and the netlist has no supply ports.
+- The Liberty ``area`` is the placed cell area (23,558 um2), not the outline (44,801.7 um2). The supply pins are listed as plain input pins, and the netlist has no supply ports.
 - The Liberty views cover functional mode only. Shift mode, ``scan_en`` included, can only be timed flat with the netlist and SPEF.
-- Timed through the Liberty view, the block reads better than flat with the same constraints: setup by 3 to 38 ps at SS and 2 to 21 ps at FF, hold by 7 to 22 ps at SS and 1 to 14 ps at FF (read-back of run views-1). The top should therefore sign off its ports flat, or keep that much margin when it uses the views.
+- Timed through the Liberty view, the ports read better than flat with the same constraints: setup by 3.5 to 37.9 ps at SS and 1.8 to 20.9 ps at FF, hold by 6.8 to 24.0 ps at SS and 1.1 to 13.7 ps at FF (run views-1). The top should therefore sign off its ports flat, or keep that much margin when it uses the views.
 
 Constraints
 -----------
 
-The block's own SDC (``constraints/func.sdc``, ``constraints/scan_shift.sdc``) sources a helper of the sign-off tool and counts each port budget from a register near the mean clock arrival at that corner. The top has neither the helper nor the block's registers, so the hand-off files give each budget against the clock at the block's clock port, with the mean arrival at that corner added to an input delay and taken from an output delay. They are read with the top's own clock arrival at the block's pins, and nothing is added for the tree inside the block. The per-port slack from them differs from the block's own by up to 22 ps at SS and 13 ps at FF, since the block's SDC takes the early or late arrival of one register where the hand-off files take the mean.
+The block's own SDC (``constraints/func.sdc``, ``constraints/scan_shift.sdc``) sources a helper of the sign-off tool and counts each port budget from a register near the mean clock arrival at that corner, from its early arrival for a minimum delay and its late arrival for a maximum one. The top has neither the helper nor the block's registers, so the hand-off files give each budget against the clock at the block's clock port, with that arrival at that corner added to an input delay and taken from an output delay. They are read with the top's own clock arrival at the block's pins, and nothing is added for the tree inside the block. Read back on the netlist and SPEF, they give every port the block's own slack within 0.002 ps (run views-1).
 
 Clocks
 ======

@@ -22,7 +22,7 @@ Open:
 - `outline_aspect`: the core is 1.475:1 where about 1.6:1 (1.52 to 1.68) is asked. The upright 2048x39 macros, 166.6 um tall, fix the core at 170.64 um, and 1.6:1 would need a core 273 um wide at 50% utilization in place of 54%. The floorplan check reports it as an open miss, listed in `signoff/pending`.
 - Cells: 64,877 routed where about 48,000 were planned, because the third hypothesis is built (run synth-cell-count).
 - Seven mutants survive that change no port value, and no port-level test catches them (verification notes, Mutants that survive).
-- The Liberty views read up to 38 ps better than flat timing and cover functional mode only (integration notes, Views).
+- The Liberty views read up to 38 ps better than flat timing at the ports and cover functional mode only (run views-1, integration notes).
 - Figures that rest on the SRAM macros use their typical views only, and DRC ran on 94 of 468 windows.
 
 ## Targets and results

@@ -20,3 +20,4 @@ groute,route-4,2026-12-25,6.4,0.0,10.9,0,,23877,inputs timed 10 ps early for hol
 final,route-4,2026-12-25,56.4,0.0,8.8,0,0,23877,flow report with inputs 10 ps early; worst input hold at FF +20.8 ps extracted
 signoff,signoff-route-4,2026-12-25,56.4,0.0,10.2,0,0,23877,route-4 database; SIGNOFF PASS with --record; scan_en timed in shift mode; power 87.32 mW
 views,views-1,2026-12-25,,,,,,,route-4 views read back once; hand-off constraints match the block's port slacks within 0.002 ps; 7 misfits listed
+signoff,release-1.0,2026-12-25,56.4,0.0,10.2,0,0,23877,make signoff from a clean clone of c153778; SIGNOFF PASS; own scripts; fault runs and views pass; outline_aspect open; --release SIGNOFF PASS; database identical to route-4; 93 min

@@ -8,7 +8,7 @@ The picture is the routed design of run route-4: the five 128x64 register files 
 
 ## Release 1.0
 
-Release 1.0 is the routed design of run route-4, built by the flow of commit `c98b3e9` on the RTL frozen since run signoff-route-3. Every figure below comes from run signoff-route-4 on that database, or from the run named beside it. The design passes the sign-off command (SIGNOFF PASS) and the project's own scripts, and it misses one target, the outline aspect, for the reason given below. It is therefore released with that miss open, not as fully signed off. A clean `make signoff` of the release commit, with the views and `signoff run --release` on the same build, is recorded in run release-1.0.
+Release 1.0 is the routed design of run route-4, built by the flow of commit `c98b3e9` on the RTL frozen since run signoff-route-3. Every figure below comes from run signoff-route-4 on that database, or from the run named beside it. The design passes the sign-off command (SIGNOFF PASS) and the project's own scripts, and it misses one target, the outline aspect, for the reason given below. It is therefore released with that miss open, not as fully signed off. A clean `make signoff` of the release commit `c153778`, views included, ended with SIGNOFF PASS, the own scripts, fault runs and views passing and `outline_aspect` reported open, and `signoff run --release` on the same build gave SIGNOFF PASS. The rebuilt database equals that of route-4 byte for byte, and every figure below that the run measures came out the same (run release-1.0).
 
 Closed:
 - Function: the RTL is bit-exact against the reference model on every case, all twelve bench runs pass at `N_HYP` = 3 and at `N_HYP` = 2 (run bench-nhyp2), coverage is 99.5% of lines and 98.8% of branches, mutants 26 of 30 and 17 of 20, and gate-level simulation passes on the synthesized and the final netlists.
@@ -48,7 +48,7 @@ Open:
 | SLVT share | at most 28% of cells | 0% (one cell) | signoff-route-4 |
 | cells | about 48,000 planned, at most 96,000 | 59,609 as the size check counts them (buffers and ties aside), 64,877 routed | signoff-route-4 |
 | line and branch coverage | at least 90% | 99.5% and 98.8% | signoff-route-4 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | signoff-route-4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with --release and from a clean checkout with `make signoff` | signoff-route-4, release-1.0 |
 
 ## Tools
 
@@ -60,7 +60,7 @@ The project needs these tools on the path: `signoff` (the sign-off command, vers
 make ci
 ```
 
-This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS and runs the whole sign-off, the project's own scripts (`make own-checks`), their fault runs (`make own-faults`) and the hand-off views (`make views`). It prints each listed miss as open and fails if any of the four steps fails. From an empty build folder it takes about 100 minutes on 15 cores, half of it detailed routing at four threads, which is pinned because routing repeats exactly only at a fixed thread count. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2 (not in CI, about a minute).
+This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS and runs the whole sign-off, the project's own scripts (`make own-checks`), their fault runs (`make own-faults`) and the hand-off views (`make views`). It prints each listed miss as open and fails if any of the four steps fails. From an empty build folder it took 93 minutes on 15 cores (run release-1.0), half of it detailed routing at four threads, which is pinned because routing repeats exactly only at a fixed thread count. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2 (not in CI, about a minute).
 
 ## Contents
 

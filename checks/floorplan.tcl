@@ -62,10 +62,10 @@ set utilization_margin 1.5
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-puts [format "  outline %.3f x %.3f um, aspect %.2f, core %.3f x %.3f um" \
+puts [format "  die %.3f x %.3f um, die aspect %.3f, core %.3f x %.3f um" \
   [um [$die dx]] [um [$die dy]] $aspect [um [$core dx]] [um [$core dy]]]
 if {$aspect < $aspect_limit} {
-  miss [format "outline aspect (east-west over north-south) is %.2f, under %.1f" $aspect $aspect_limit]
+  miss [format "die aspect (east-west over north-south) is %.3f, under %.1f" $aspect $aspect_limit]
 }
 
 # The specification's "about 1.6:1" is read as 1.6 +- 5% on the core. A miss with an outline_aspect
@@ -490,5 +490,5 @@ if {[llength $failures]} {
 }
 set chain_summary [expr {$check_chains ? "$chain_count scan chains over $chained flops" : "scan chains not checked"}]
 set open_summary [expr {[llength $open_items] ? ", [llength $open_items] listed miss open" : ""}]
-puts [format "floorplan: pass, aspect %.2f, utilization %.1f%% (placed %.1f%%), %d macros, pins on their sides, %s%s" \
-  $aspect $floorplan_utilization $placed_utilization [llength $macros] $chain_summary $open_summary]
+puts [format "floorplan: pass, die aspect %.3f, core aspect %.3f, utilization %.1f%% (placed %.1f%%), %d macros, pins on their sides, %s%s" \
+  $aspect $core_aspect $floorplan_utilization $placed_utilization [llength $macros] $chain_summary $open_summary]

@@ -26,7 +26,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_2048x39}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the drivers, since the top times its own drivers
+# and a driver on the clock ports would be counted into every arc of the view.
+if {![info exists ::hand_off_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

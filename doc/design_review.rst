@@ -114,3 +114,28 @@ Second review
      - serious
      - Port delays count from the mean clock arrival at the block's registers (``at_mean_arrival``), which is the latency that the top balances the neighbours to. The integration notes give that latency.
      - sign-off ``sdc`` and ``clocks``
+
+Review of the release plans
+===========================
+
+The plan for release 1.0.1 (hand-off views that the top can sign off with) was reviewed in the same way before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3.1
+     - ``make signoff`` ran the sign-off command first and ``make views`` after it, and ``make views`` empties the views folder first. In a clean clone the ``rebuilt`` check finds no built views and fails, and in a reused build it compares older files.
+     - serious
+     - ``make signoff`` builds the views and runs their read-back before the sign-off command.
+     - clean ``make signoff`` of release 1.1
+   * - R3.2
+     - Settings for the timing views in ``constraints/func.sdc`` would change the digest of every stage and rerun the whole flow. ``constraints/scan_shift.sdc`` puts a driver on the clock ports too, which the timing-model writer counts into every arc of a shift view.
+     - serious
+     - View-only settings are in the views' scripts or behind the ``::hand_off_views`` guard, and the shift SDC has the same guard.
+     - views' correlation table per mode and corner (run views-2)

@@ -7,7 +7,7 @@ These notes are for the owner of the chip top. They give what the top receives f
 Views
 =====
 
-``make signoff`` writes the hand-off views from the final database into ``build/hampi_cpd/views`` (``make views`` alone writes them again):
+``make signoff`` writes the hand-off views from the final database into ``build/hampi_cpd/views`` (``make views`` alone writes them again) and reads them back (``make views-check``). The LEF, the Liberty views and the constraints of the release are also committed in ``views/``, and the sign-off command checks that they equal the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -20,10 +20,13 @@ Views
      - streamed from the final DEF with the kit's cell layouts
    * - abstract
      - ``hampi_cpd.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``
-   * - timing, SS and FF
+     - ``write_abstract_lef``, then ``flow/views_lef.py`` covers the outline on M1 to M7
+   * - timing, functional mode, SS and FF
      - ``hampi_cpd_SS.lib``, ``hampi_cpd_FF.lib``
-     - ``write_timing_model`` in functional mode, one session a corner, without input drivers
+     - ``write_timing_model`` for the arcs, with values from the block's own derated timing (``flow/views_arcs.py``), one session a mode and corner, then ``flow/views_liberty.py`` for the area and supplies
+   * - timing, shift mode, SS and FF
+     - ``hampi_cpd_scan_shift_SS.lib``, ``hampi_cpd_scan_shift_FF.lib``
+     - the same, with ``scan_en`` timed to both clocks
    * - netlist
      - ``hampi_cpd.v``
      - final netlist, without fill, decap and taps
@@ -34,18 +37,21 @@ Views
      - ``hampi_cpd_func_SS.sdc`` and so on
      - ``flow/handoff_sdc.tcl``, from the block's SDC with every budget resolved to a number
 
-What the views leave out or state differently:
+The read-back holds the views to the specification and the netlist: the outline, every pin's side, layer and place (the scan pins in chain order), the obstructions over the whole outline on M1 to M7 with nothing on M8 or M9, the supply pins, the Liberty clocks, arcs, area and supply pins, the port coverage of the constraints, and every port's setup and hold slack through each Liberty view against flat timing with the same constraints. Each view lies within 0.002 ps of flat timing on every port (run views-2).
+
+Notes on the views:
 
 - The GDS holds empty cells for ``fakeram7_2048x39`` and ``fakeregfile_128x64``. The top supplies the macro layouts.
-- The LEF's metal obstructions end 2.19 um short of the east die edge on M1 to M7. The block has no shapes in that strip (the nearest is at x = 253.70 um), but the top should not route through it, since the bank macros' halos end there.
-- The Liberty ``area`` is the placed cell area (23,558 um2), not the outline (44,801.7 um2). The supply pins are listed as plain input pins, and the netlist has no supply ports.
-- The Liberty views cover functional mode only. Shift mode, ``scan_en`` included, can only be timed flat with the netlist and SPEF.
-- Timed through the Liberty view, the ports read better than flat with the same constraints: setup by 3.5 to 37.9 ps at SS and 1.8 to 20.9 ps at FF, hold by 6.8 to 24.0 ps at SS and 1.1 to 13.7 ps at FF (run views-1). The top should therefore sign off its ports flat, or keep that much margin when it uses the views.
+- The LEF covers the outline on M1 to M7 with obstructions. Each signal pin has an opening of its shape plus 0.072 um, open to the die edge, and each pair of supply straps one opening for the top's vias from M8. The top routes over the block on M8 and M9 only.
+- The Liberty area is the outline (44,801.7 um2). VDD and VSS are ``pg_pin`` groups, and every signal pin names them as its related supplies. The netlist has no supply ports.
+- Each arc counts from the pin as driven by a BUFx2_ASAP7_75t_L into the pin's load, as the hand-off constraints drive it. A top with other drivers sees up to about 1.7 ps of difference at SS (``axi_araddr[10]``, run views-2).
+- Check arcs carry the block's derates, so the top must not derate the view's setup and hold arcs again. Delay arcs are written without them and take the top's derates. Each clock-to-output arc has a late and an early twin, the early one with ``min_delay_flag`` and ``sdf_cond "early"``. Only OpenSTA has read the views.
+- A top reads the views of one mode a session. A functional and a shift view loaded together give STA-1111 warnings for the ``scan_en`` arcs, which only the shift views have.
 
 Constraints
 -----------
 
-The block's own SDC (``constraints/func.sdc``, ``constraints/scan_shift.sdc``) sources a helper of the sign-off tool and counts each port budget from a register near the mean clock arrival at that corner, from its early arrival for a minimum delay and its late arrival for a maximum one. The top has neither the helper nor the block's registers, so the hand-off files give each budget against the clock at the block's clock port, with that arrival at that corner added to an input delay and taken from an output delay. They are read with the top's own clock arrival at the block's pins, and nothing is added for the tree inside the block. Read back on the netlist and SPEF, they give every port the block's own slack within 0.002 ps (run views-1).
+The block's own SDC (``constraints/func.sdc``, ``constraints/scan_shift.sdc``) sources a helper of the sign-off tool and counts each port budget from a register near the mean clock arrival at that corner, from its early arrival for a minimum delay and its late arrival for a maximum one. The top has neither the helper nor the block's registers, so the hand-off files give each budget against the clock at the block's clock port, with that arrival at that corner added to an input delay and taken from an output delay. They are read with the top's own clock arrival at the block's pins, and nothing is added for the tree inside the block. Read back on the netlist and SPEF, they give every port the block's own slack within 0.002 ps (run views-1), and the same files with the Liberty views give flat timing's slack within 0.002 ps (run views-2). The top reads a mode's file of the corner that it times, with the Liberty view of the same mode and corner.
 
 Clocks
 ======

@@ -11,6 +11,29 @@ Hypotheses
 
 A hypothesis is one numerology, with its useful symbol length ``L`` and its cyclic prefix ``W`` in samples at 7.68 Msps. The top parameter ``N_HYP`` sets how many are built, 2 or 3. We build three. The 2048x39 macros must stand upright, so the core is at least 171 um tall, and only the larger design fills such a core at 54% utilization with its long side east-west (see Floorplan). The third hypothesis adds one 128x64, two 2048x39 and about 13,000 cells.
 
+The size given with the targets, about 48,000 cells and six SRAMs as placed, was estimated for ``N_HYP`` = 2, with two 2048x39 and four 128x64 macros. At ``N_HYP`` = 3 the planned size is about 62,000 placed cells and nine macros. We derived it from the synthesis of both sizes (run synth-cell-count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``N_HYP`` = 2
+     - ``N_HYP`` = 3
+   * - standard cells after synthesis
+     - 51,864
+     - 64,655
+   * - synthesis buffers, removed before placement
+     - 3,406
+     - 4,117
+   * - cells at detailed placement, with port buffers and tie cells, taps aside
+     - about 50,500 (estimate)
+     - 62,257
+   * - planned placed size
+     - about 48,000 (targets)
+     - about 62,000
+
+The clock tree and hold repair come on top, about 2,500 and 700 cells on the routed design (run route-4: 61,629 placed, 64,149 after the clock tree, 64,877 routed). The ceiling of 96,000 cells is unchanged.
+
 .. list-table::
    :header-rows: 1
 

@@ -22,3 +22,4 @@ signoff,signoff-route-4,2026-12-25,56.4,0.0,10.2,0,0,23877,route-4 database; SIG
 views,views-1,2026-12-25,,,,,,,route-4 views read back once; hand-off constraints match the block's port slacks within 0.002 ps; 7 misfits listed
 signoff,release-1.0,2026-12-25,56.4,0.0,10.2,0,0,23877,make signoff from a clean clone of c153778; SIGNOFF PASS; own scripts; fault runs and views pass; outline_aspect open; --release SIGNOFF PASS; database identical to route-4; 93 min
 views,views-2,2026-12-26,,,,,,,route-4 views rebuilt; Liberty views of both modes within 0.002 ps of flat timing on every port; LEF covers the outline; read-back 36 of 36 and its fault runs fail as required
+signoff,release-1.0.1,2026-12-26,56.4,0.0,10.2,0,0,23877,route-4 database with the views of c3e38dc; signoff --release SIGNOFF PASS with the committed views rebuilt; figures as release-1.0

@@ -6,6 +6,19 @@ Hampi-CPD is the cyclic-prefix timing and frequency acquisition engine of an LTE
 
 The picture is the routed design of run route-4: the five 128x64 register files in a column at the west edge, the two pairs of 2048x39 bin-sum banks at the east edge, the datapath between them, and the M7 supply pins running north-south.
 
+## Release 1.0.1
+
+Release 1.0.1 is the database of release 1.0 with hand-off views that the top can sign off with. No stage before the views ran again. Its views are built by the flow of commit `c3e38dc`, and the figures below are those of release 1.0 unless another run is named.
+
+- The Liberty views now time every port within 0.002 ps of flat timing of the netlist and SPEF with the same constraints, in both modes at SS and FF. They read up to 37.9 ps better before, because the timing-model writer leaves the block's derates out of its check arcs (run views-2).
+- Shift mode has Liberty views of its own, with `scan_en` timed to both clocks.
+- The LEF covers the whole outline on M1 to M7, with openings at the pins and supply straps only, and the Liberty views give the outline as their area and VDD and VSS as supply pins.
+- `make views-check` reads the views back against the specification, the netlist and flat timing, and fails on any disagreement. It was seen to fail on 17 damaged views and on a view with one arc 20 ps too good. `make signoff` builds the views and reads them back before the sign-off command runs.
+- The LEF, the four Liberty views and the four constraint files are committed in `views/`. The sign-off command's `rebuilt` check compares them with the ones just built.
+- The specification states the planned size at `N_HYP` = 3, about 62,000 placed cells (specification, Hypotheses).
+
+`signoff run signoff/hampi_cpd.toml --release` on the build of that commit, with the committed views listed as rebuilt, gave SIGNOFF PASS with every figure of release 1.0 repeated (run release-1.0.1). `outline_aspect` stays open, so the release is not fully signed off.
+
 ## Release 1.0
 
 Release 1.0 is the routed design of run route-4, built by the flow of commit `c98b3e9` on the RTL frozen since run signoff-route-3. Every figure below comes from run signoff-route-4 on that database, or from the run named beside it. The design passes the sign-off command (SIGNOFF PASS) and the project's own scripts, and it misses one target, the outline aspect, for the reason given below. It is therefore released with that miss open, not as fully signed off. A clean `make signoff` of the release commit `c153778`, views included, ended with SIGNOFF PASS, the own scripts, fault runs and views passing and `outline_aspect` reported open, and `signoff run --release` on the same build gave SIGNOFF PASS. The rebuilt database equals that of route-4 byte for byte, and every figure below that the run measures came out the same (run release-1.0).
@@ -16,13 +29,12 @@ Closed:
 - Timing: setup, hold, pulse width, slew and capacitance are met at SS, TT and FF in both modes on extracted parasitics. Every input port keeps at least 20.8 ps of hold at FF in both modes, and `scan_en` is timed in shift mode (run route-4).
 - Layout: routing, DRC, LVS, the supply grid, the macros and the placement pass, and the outline is fixed at 256.068 x 174.96 um. Power is 87.32 mW on the workload and the static drop 1.64% (VDD) and 1.60% (VSS) against 3%.
 - The project's scripts (clock trees at SS and FF, SLVT share, running-sum loop slack, floorplan and scan targets, scan flush on the final netlist, four-state reset) pass, and each was seen to fail on a damaged input.
-- Hand-off views: GDS, LEF, Liberty and SPEF at SS and FF, netlist, and stand-alone constraints of both modes at SS and FF, read back once (run views-1, integration notes).
+- Hand-off views: GDS, LEF, Liberty of both modes and SPEF at SS and FF, netlist, and stand-alone constraints of both modes at SS and FF, read back by `make views-check` (run views-2, integration notes).
 
 Open:
 - `outline_aspect`: the core is 1.475:1 where about 1.6:1 (1.52 to 1.68) is asked. The upright 2048x39 macros, 166.6 um tall, fix the core at 170.64 um, and 1.6:1 would need a core 273 um wide at 50% utilization in place of 54%. The floorplan check reports it as an open miss, listed in `signoff/pending`.
-- Cells: 64,877 routed where about 48,000 were planned, because the third hypothesis is built (run synth-cell-count).
+- Cells: the size given with the targets, about 48,000 placed cells, was estimated for `N_HYP` = 2. We build `N_HYP` = 3, planned at about 62,000 placed cells (run synth-cell-count). Route-4 holds 61,629 placed cells and 64,877 routed.
 - Seven mutants survive that change no port value, and no port-level test catches them (verification notes, Mutants that survive).
-- The Liberty views read up to 38 ps better than flat timing at the ports and cover functional mode only (run views-1, integration notes).
 - Figures that rest on the SRAM macros use their typical views only, and DRC ran on 94 of 468 windows.
 
 ## Targets and results
@@ -46,7 +58,8 @@ Open:
 | die | fixed at RTL freeze, 44,790 to 44,810 um2 | 256.068 x 174.96 um, 44,801.7 um2 | signoff-route-4 |
 | outline | about 1.6:1 (1.52 to 1.68), long side east-west | 251.748 x 170.64 um core, 1.475:1, open | signoff-route-4 |
 | SLVT share | at most 28% of cells | 0% (one cell) | signoff-route-4 |
-| cells | about 48,000 planned, at most 96,000 | 59,609 as the size check counts them (buffers and ties aside), 64,877 routed | signoff-route-4 |
+| cells | about 62,000 placed at `N_HYP` = 3 (about 48,000 at `N_HYP` = 2), at most 96,000 | 61,629 placed, 64,877 routed, 59,609 as the size check counts them (buffers and ties aside) | route-4, signoff-route-4 |
+| timing views against flat timing | no port better, none more than 10 ps worse | within 0.002 ps on every port, both modes, SS and FF | views-2 |
 | line and branch coverage | at least 90% | 99.5% and 98.8% | signoff-route-4 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, also with --release and from a clean checkout with `make signoff` | signoff-route-4, release-1.0 |
 
@@ -60,7 +73,7 @@ The project needs these tools on the path: `signoff` (the sign-off command, vers
 make ci
 ```
 
-This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS and runs the whole sign-off, the project's own scripts (`make own-checks`), their fault runs (`make own-faults`) and the hand-off views (`make views`). It prints each listed miss as open and fails if any of the four steps fails. From an empty build folder it took 93 minutes on 15 cores (run release-1.0), half of it detailed routing at four threads, which is pinned because routing repeats exactly only at a fixed thread count. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2 (not in CI, about a minute).
+This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS, builds the hand-off views and reads them back (`make views`, `make views-check`), and then runs the whole sign-off, the project's own scripts (`make own-checks`) and their fault runs (`make own-faults`). It prints each listed miss as open and fails if any of the five steps fails. From an empty build folder it took 93 minutes on 15 cores (run release-1.0), half of it detailed routing at four threads, which is pinned because routing repeats exactly only at a fixed thread count. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2 (not in CI, about a minute).
 
 ## Contents
 
@@ -76,4 +89,5 @@ This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only loc
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `checks/` | the project's own sign-off scripts |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
+| `views/` | the released LEF, Liberty views and hand-off constraints, generated by `make views` |
 | `runs/` | run table, run records and the layout picture |

@@ -101,83 +101,95 @@ bench-nhyp2:
 	tests/bench_nhyp2.sh build/nhyp2
 
 # SIGN-OFF
-# Everything from a clean build to GDS, the hand-off views and their read-back, then the sign-off
-# command and the project's own scripts. The views come first, since the sign-off command compares
-# the committed views with the ones just built. Every step runs even after a miss, and the target
-# fails if any of them failed.
-signoff: $(BUILD)/final.gds
-	$(MAKE) views; echo $$? > $(BUILD)/views.status
-	$(MAKE) views-check; echo $$? > $(BUILD)/views-check.status
-	signoff run $(SIGNOFF_CONFIG); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) own-checks; echo $$? > $(BUILD)/own-checks.status
-	$(MAKE) own-faults; echo $$? > $(BUILD)/own-faults.status
-	checks/open_misses.sh $(BUILD)
+# Everything from a clean build to GDS, the leakage ECO, the hand-off views of the release and their
+# read-back, then the sign-off command on release 1.0.1 and on the ECO, each with its own
+# configuration, and the project's own scripts on the ECO. The views come before the sign-off
+# command, which compares the committed views with the ones just built. Every step runs even after a
+# miss, and the target fails if any of them failed.
+ECO_CONFIG := signoff/hampi_cpd_vt.toml
 
-own-checks: $(BUILD)/final.odb
+signoff: $(BUILD)/final.gds $(RELEASE)/final.gds
+	$(MAKE) views; echo $$? > $(RELEASE)/views.status
+	$(MAKE) views-check; echo $$? > $(RELEASE)/views-check.status
+	signoff run $(SIGNOFF_CONFIG); echo $$? > $(RELEASE)/signoff-start.status
+	signoff run $(ECO_CONFIG); echo $$? > $(RELEASE)/signoff.status
+	$(MAKE) own-checks; echo $$? > $(RELEASE)/own-checks.status
+	$(MAKE) own-faults; echo $$? > $(RELEASE)/own-faults.status
+	checks/open_misses.sh $(RELEASE)
+
+# The floorplan is that of release 1.0.1, and the leakage at SS is measured on both databases
+own-checks: $(RELEASE)/final.odb
 	status=0; \
 	$(MAKE) clock-tree || status=1; \
-	ODB=$(BUILD)/final.odb openroad -no_init -exit -log $(BUILD)/logs/check_vt.log checks/vt_share.tcl || status=1; \
-	ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final_SS.spef CLOCK_TREE_BUILT=1 \
-	  openroad -no_init -exit -log $(BUILD)/logs/check_loop.log checks/loop_slack.tcl || status=1; \
-	ODB=$(BUILD)/final.odb openroad -no_init -exit -log $(BUILD)/logs/check_floorplan_final.log checks/floorplan.tcl || status=1; \
-	checks/scan_flush.sh $(BUILD)/final.v build/checks/scan_flush_final || status=1; \
+	ODB=$(RELEASE)/final.odb openroad -no_init -exit -log $(RELEASE)/logs/check_vt.log checks/vt_share.tcl || status=1; \
+	ODB=$(RELEASE)/final.odb SPEF=$(RELEASE)/final_SS.spef CLOCK_TREE_BUILT=1 \
+	  openroad -no_init -exit -log $(RELEASE)/logs/check_loop.log checks/loop_slack.tcl || status=1; \
+	ODB=$(RELEASE)/final.odb FLOORPLAN_ODB=$(BUILD)/3_pdn.odb \
+	  openroad -no_init -exit -log $(RELEASE)/logs/check_floorplan_final.log checks/floorplan.tcl || status=1; \
+	checks/scan_flush.sh $(RELEASE)/final.v build/checks/scan_flush_final || status=1; \
 	checks/reset_x.sh || status=1; \
+	START_ODB=$(BUILD)/final.odb ECO_ODB=$(RELEASE)/final.odb \
+	  openroad -no_init -exit -log $(RELEASE)/logs/check_leakage.log checks/leakage.tcl || status=1; \
 	exit $$status
 
 # Each of the scripts above run once on a damaged copy of its input, where it must fail
-own-faults: $(BUILD)/final.odb
-	checks/own_faults.sh $(BUILD) build/checks/own_faults
+own-faults: $(RELEASE)/final.odb
+	status=0; \
+	checks/own_faults.sh $(RELEASE) build/checks/own_faults || status=1; \
+	checks/leakage_fault.sh $(BUILD)/final.odb build/checks/leakage_fault || status=1; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty of both modes at SS and FF, SPEF at SS and FF, netlist and constraints. Each
 # Liberty view is written in a session with its mode and corner alone, since a view written with
 # both corners loaded takes the slow delays. The top has no copy of the sign-off helper that the
 # SDC sources, so each mode's constraints are handed off per corner with the port budgets resolved
-# to numbers. The small views of the release are committed in views/.
+# to numbers. The views are written from the release's database, and the small ones are committed
+# in views/.
 VIEW_MODES := func scan_shift
 VIEW_CORNERS := SS FF
 CELL_LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: views views-check
-views: $(BUILD)/final.gds $(BUILD)/final.odb
-	rm -rf $(BUILD)/views
-	mkdir -p $(BUILD)/logs
+views: $(RELEASE)/final.gds $(RELEASE)/final.odb
+	rm -rf $(RELEASE)/views
+	mkdir -p $(RELEASE)/logs
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    MODE=$$mode CORNER=$$corner OUT_DIR=$(BUILD) openroad -no_init -exit \
-	      -log $(BUILD)/logs/views_$${mode}_$$corner.log flow/views.tcl || exit 1; \
+	    MODE=$$mode CORNER=$$corner OUT_DIR=$(RELEASE) openroad -no_init -exit \
+	      -log $(RELEASE)/logs/views_$${mode}_$$corner.log flow/views.tcl || exit 1; \
 	  done; \
 	done
-	python3 flow/views_lef.py $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef \
+	python3 flow/views_lef.py $(RELEASE)/views/$(TOP).lef $(RELEASE)/views/$(TOP).lef \
 	  --tech $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
 	for corner in $(VIEW_CORNERS); do \
 	  for view in $(TOP)_$$corner $(TOP)_scan_shift_$$corner; do \
-	    python3 flow/views_liberty.py $(BUILD)/views/$$view.lib --lef $(BUILD)/views/$(TOP).lef \
+	    python3 flow/views_liberty.py $(RELEASE)/views/$$view.lib --lef $(RELEASE)/views/$(TOP).lef \
 	      --cells $(CELL_LIBERTY_DIR)/asap7sc7p5t_SEQ_LVT_$${corner}_nldm_220123.lib || exit 1; \
 	  done; \
 	done
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    MODE=$$mode CORNER=$$corner OUT_DIR=$(BUILD) openroad -no_init -exit \
-	      -log $(BUILD)/logs/handoff_sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; \
+	    MODE=$$mode CORNER=$$corner OUT_DIR=$(RELEASE) openroad -no_init -exit \
+	      -log $(RELEASE)/logs/handoff_sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; \
 	  done; \
 	done
-	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
+	cp $(RELEASE)/final.gds $(RELEASE)/views/$(TOP).gds
 
 # Read-back of the views: abstract, Liberty and constraints against the specification and the
 # netlist, and every port's slack through each Liberty view against flat timing. Each check is run
 # once more on a damaged copy, where it must fail.
 views-check:
 	status=0; \
-	python3 checks/views_readback.py $(BUILD)/views --def $(BUILD)/final.def --require-shift || status=1; \
+	python3 checks/views_readback.py $(RELEASE)/views --def $(RELEASE)/final.def --require-shift || status=1; \
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    MODE=$$mode CORNER=$$corner VIEWS=$(BUILD)/views NETLIST=$(BUILD)/final.v \
-	      SPEF=$(BUILD)/final_$$corner.spef OUT=build/checks/views_timing \
+	    MODE=$$mode CORNER=$$corner VIEWS=$(RELEASE)/views NETLIST=$(RELEASE)/final.v \
+	      SPEF=$(RELEASE)/final_$$corner.spef OUT=build/checks/views_timing \
 	      sta -no_init -exit checks/views_timing.tcl || status=1; \
 	  done; \
 	done; \
-	checks/views_readback_fault.sh $(BUILD)/views $(BUILD)/final.def build/checks/views_readback_fault || status=1; \
-	MODE=func CORNER=SS VIEWS=$(BUILD)/views NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/final_SS.spef \
+	checks/views_readback_fault.sh $(RELEASE)/views $(RELEASE)/final.def build/checks/views_readback_fault || status=1; \
+	MODE=func CORNER=SS VIEWS=$(RELEASE)/views NETLIST=$(RELEASE)/final.v SPEF=$(RELEASE)/final_SS.spef \
 	  checks/views_timing_fault.sh || status=1; \
 	exit $$status

@@ -118,7 +118,7 @@ Second review
 Review of the release plans
 ===========================
 
-The plan for release 1.0.1 (hand-off views that the top can sign off with) was reviewed in the same way before the work.
+The plans for release 1.0.1 (hand-off views that the top can sign off with) and release 1.1 (leakage recovery by threshold swap) were reviewed in the same way before the work.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +139,18 @@ The plan for release 1.0.1 (hand-off views that the top can sign off with) was r
      - serious
      - View-only settings are in the views' scripts or behind the ``::hand_off_views`` guard, and the shift SDC has the same guard.
      - views' correlation table per mode and corner (run views-2)
+   * - R3.3
+     - An ECO that writes its files over the routed ones makes the start of the ``[frozen]`` check and the judged database one file, so the check passes by construction, and the project's scripts and views read the start.
+     - serious
+     - The threshold swap writes into ``build/hampi_cpd_vt``. Its configuration carries ``[frozen]``, the rebuilt rows and the read-back, and the configuration of 1.0.1 judges 1.0.1 alone.
+     - clean ``make signoff`` of release 1.1
+   * - R3.4
+     - A goal on standard-cell leakage at SS, loop slack or insertion delay names no figure of the sign-off run, so it cannot run and fails. The run's leakage figure is at TT and 94% macros, so halving it is out of reach.
+     - moderate
+     - Goals only on run figures (setup and hold slack, ``power_mw``). The leakage bound at SS is a project script that measures release 1.0.1 and the ECO in the same run.
+     - ``checks/leakage.tcl`` and its fault run (run vt-swap-1)
+   * - R3.5
+     - A swap in slack order breaks the slew limit. The RVT BUFx4f drives 334 ps at SS where the LVT one drives 273 ps at the same load, against 320 ps, and the ``scan_en`` tree, with nanoseconds of slack in shift mode, would be swapped first.
+     - serious
+     - Slew and capacitance at SS and FF in both modes are floors after each batch, with swaps undone where they break one.
+     - sign-off of the ECO, electrical check in both modes (run vt-swap-1)

@@ -2,7 +2,7 @@
 Hampi-CPD integration notes
 ==============================
 
-These notes are for the owner of the chip top. They give what the top receives from Hampi-CPD, what it must provide, and what the block assumes of its neighbours. The ports and registers are in the interface description (Hampi-CPD interface). Every figure names its run in the run records. Runs signoff-route-4 and the clean run of the release give the same database and the same figures.
+These notes are for the owner of the chip top. They give what the top receives from Hampi-CPD, what it must provide, and what the block assumes of its neighbours. The ports and registers are in the interface description (Hampi-CPD interface). Every figure names its run in the run records. The figures are those of release 1.1, the database of the leakage ECO (runs signoff-vt-1 and vt-swap-1). The ECO changed only cell thresholds, so pins, outline, clocks and resets are those of release 1.0.
 
 Views
 =====
@@ -37,7 +37,7 @@ Views
      - ``hampi_cpd_func_SS.sdc`` and so on
      - ``flow/handoff_sdc.tcl``, from the block's SDC with every budget resolved to a number
 
-The read-back holds the views to the specification and the netlist: the outline, every pin's side, layer and place (the scan pins in chain order), the obstructions over the whole outline on M1 to M7 with nothing on M8 or M9, the supply pins, the Liberty clocks, arcs, area and supply pins, the port coverage of the constraints, and every port's setup and hold slack through each Liberty view against flat timing with the same constraints. Each view lies within 0.002 ps of flat timing on every port (run views-2).
+The read-back holds the views to the specification and the netlist: the outline, every pin's side, layer and place (the scan pins in chain order), the obstructions over the whole outline on M1 to M7 with nothing on M8 or M9, the supply pins, the Liberty clocks, arcs, area and supply pins, the port coverage of the constraints, and every port's setup and hold slack through each Liberty view against flat timing with the same constraints. Each view lies within 0.002 ps of flat timing on every port (runs views-2 and vt-swap-1).
 
 Notes on the views:
 
@@ -58,7 +58,7 @@ Clocks
 
 ``aclk`` must be ``clk`` divided by two at the top, with its rising edges on every second rising edge of ``clk``. The block times the two clocks together and synchronizes nothing between them. Both clocks enter at the middle of the north edge.
 
-The port budgets count from the mean clock arrival at the registers. The top must balance the capture buffer and the AXI fabric to these means, and then a neighbour sees exactly the budgets below (run signoff-route-4):
+The port budgets count from the mean clock arrival at the registers. The top must balance the capture buffer and the AXI fabric to these means, and then a neighbour sees exactly the budgets below (run signoff-vt-1):
 
 .. list-table::
    :header-rows: 1
@@ -68,15 +68,15 @@ The port budgets count from the mean clock arrival at the registers. The top mus
      - TT
      - FF
    * - ``clk``
-     - 256.3 ps
-     - 196.3 ps
-     - 162.5 ps
+     - 256.1 ps
+     - 196.2 ps
+     - 162.4 ps
    * - ``aclk``
-     - 249.3 ps
-     - 186.0 ps
-     - 149.3 ps
+     - 249.2 ps
+     - 185.9 ps
+     - 149.2 ps
 
-Insertion delay and skew at the register clock pins, from the clock tree script on the extracted layout (run signoff-route-4):
+Insertion delay and skew at the register clock pins, from the clock tree script on the extracted layout (run vt-swap-1):
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +88,9 @@ Insertion delay and skew at the register clock pins, from the clock tree script 
      - skew
    * - ``clk``, SS
      - 7,018
-     - 240.3 ps
-     - 298.1 ps
-     - 57.8 ps
+     - 240.2 ps
+     - 297.9 ps
+     - 57.7 ps
    * - ``clk``, FF
      - 7,018
      - 145.2 ps
@@ -99,17 +99,17 @@ Insertion delay and skew at the register clock pins, from the clock tree script 
    * - ``aclk``, SS
      - 224
      - 263.8 ps
-     - 272.8 ps
+     - 272.7 ps
      - 9.0 ps
    * - ``aclk``, FF
      - 224
-     - 155.9 ps
-     - 164.4 ps
+     - 155.8 ps
+     - 164.3 ps
      - 8.5 ps
 
 The script's mean of the slow arrivals puts ``aclk`` 10.4 ps before ``clk`` at SS and 15.7 ps before it at FF.
 
-The running sum of each moving-sum unit is the one single-cycle loop of the datapath. Its worst slack is +458.9 ps at SS (run signoff-route-4, loop slack script).
+The running sum of each moving-sum unit is the one single-cycle loop of the datapath. Its worst slack is +271.6 ps at SS (run vt-swap-1, loop slack script). It was +458.9 ps before the threshold swap, which slowed the loop's cells with the rest.
 
 Ports
 =====
@@ -173,7 +173,7 @@ Ports
      -
      -
 
-Inputs are modelled as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded by 4 fF. Hold is checked with a minimum input delay of 0 ps from the mean arrival, and every input keeps at least 20.8 ps at FF in both modes (run route-4, one corner a session on the extracted layout). Outputs keep at least 47.0 ps of hold at FF against a minimum output delay of 0 ps. The block's thinnest hold margin, +10.2 ps at FF, lies inside it (run signoff-route-4). Flat timing of a top can read a block's internal hold a few ps worse than the block alone, so the top should time the block flat at least once.
+Inputs are modelled as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded by 4 fF. Hold is checked with a minimum input delay of 0 ps from the mean arrival, and every input keeps at least 23.8 ps at FF in both modes (run vt-swap-1, flat timing of the hand-off constraints in ``make views-check``). Outputs keep at least 54.8 ps of hold at FF against a minimum output delay of 0 ps. The block's thinnest hold margin, +10.7 ps at FF, lies inside it (run signoff-vt-1). Flat timing of a top can read a block's internal hold a few ps worse than the block alone, so the top should time the block flat at least once.
 
 Resets
 ======
@@ -205,14 +205,14 @@ The block has eight scan chains of SDFH flops, stitched by location, shifted at 
      - 224
      - ``scan_in[7]``, ``scan_out[7]``
 
-Each flop inverts the shifted bit, since SDFH has only a QN output, so a chain inverts as many times as it has flops (odd for chains 1, 3, 5 and 6). No chain crosses a clock or needs a lockup latch. The tester switches ``scan_en`` between the last shift edge and the capture edge within 2,500 ps of the ``clk`` edge. In shift mode its tree meets setup by 5.15 ns at SS (run signoff-route-4) and hold by 23.8 ps at FF (run route-4). The chain lengths are written to ``scan_chains.txt`` in the build folder, and the scan flush script shifts a pattern through every chain of the final netlist.
+Each flop inverts the shifted bit, since SDFH has only a QN output, so a chain inverts as many times as it has flops (odd for chains 1, 3, 5 and 6). No chain crosses a clock or needs a lockup latch. The tester switches ``scan_en`` between the last shift edge and the capture edge within 2,500 ps of the ``clk`` edge. In shift mode its tree meets setup by 4.43 ns at SS (run signoff-vt-1) and hold by 24.5 ps at FF (run vt-swap-1). The chain lengths are written to ``scan_chains.txt`` in the build folder, and the scan flush script shifts a pattern through every chain of the final netlist.
 
 Power
 =====
 
-The block's supply pins are its M7 straps, 0.544 um wide, running north-south across the whole core in VDD and VSS pairs, 24 of each at a pitch of 10.8 um. M8 and M9 are left empty for the top's grid. The block's static drop is judged with the feed points where an assumed top grid of horizontal M8 straps, VDD and VSS alternating every 10.8 um (a pitch of 21.6 um for each net), crosses the M7 pins of the same net (192 points for each net, listed by ``flow/feed_points.tcl`` in the sign-off configuration). On that grid the block drops 1.64% on VDD and 1.60% on VSS (run signoff-route-4). The 3% budget of each rail is shared between the two levels, so the top's grid down to these points may drop 1.36% at most.
+The block's supply pins are its M7 straps, 0.544 um wide, running north-south across the whole core in VDD and VSS pairs, 24 of each at a pitch of 10.8 um. M8 and M9 are left empty for the top's grid. The block's static drop is judged with the feed points where an assumed top grid of horizontal M8 straps, VDD and VSS alternating every 10.8 um (a pitch of 21.6 um for each net), crosses the M7 pins of the same net (192 points for each net, listed by ``flow/feed_points.tcl`` in the sign-off configuration). On that grid the block drops 1.64% on VDD and 1.60% on VSS (run signoff-vt-1). The 3% budget of each rail is shared between the two levels, so the top's grid down to these points may drop 1.36% at most.
 
-The block takes 87.32 mW at TT on the bench workload (a search at P = 4 with both clocks at speed), 56.53 mW of it in the macros (run signoff-route-4). The macro figures come from their typical Liberty views, and glitch power is left out.
+The block takes 85.83 mW at TT on the bench workload (a search at P = 4 with both clocks at speed), 56.53 mW of it in the macros (run signoff-vt-1). Leakage is 1.174 mW at TT, 0.014 mW of it in standard cells, and the standard cells leak 161.1 uW at SS and 100 C, static (run vt-swap-1). 59,919 of the 64,877 cells are RVT and one is SLVT. The macro figures come from their typical Liberty views, and glitch power is left out.
 
 Floorplan
 =========

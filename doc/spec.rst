@@ -417,3 +417,41 @@ The flow itself leaves ``scan_en`` free, so that repair buffers its net and the 
 Every input port must keep at least 10 ps of hold slack at FF in both modes on extracted parasitics, so that the block does not hand its thinnest margin to the top. From global route on, the flow takes the minimum delay of every input, ``scan_en`` included, 10 ps early and repairs hold with its margin of 12 ps on top. The flow loads SS and FF in one session, while the sign-off timing loads one corner a session and picks the reference register for the port budgets at that corner. The flow therefore picks its reference at FF, where hold is repaired. Its wire capacitance at FF is half the platform's figure, which is what the extraction of the routed block gives for the short nets of hold paths (run route-4 in the run records).
 
 The SDC sets no transition limit, on clock paths or elsewhere. The kit's Liberty limit of 320 ps holds at every pin, clock pins included, and the sign-off command's electrical check reads it at each corner and mode, so the project has no slew script of its own.
+
+Threshold plan
+==============
+
+Synthesis maps to LVT cells and the later stages bar SLVT, so the routed design of release 1.0.1 is 96% LVT (62,433 of its 64,877 cells, with 2,443 RVT and one SLVT). The targets cap SLVT at 28% of cells for the handset's standby budget, and standby leakage is budgeted at SS and 100 C, where an LVT cell leaks about 6.4 times its RVT twin. Release 1.1 therefore swaps logic cells to their RVT twins on the routed database, as an ECO, where timing allows. The RVT cells have the footprint, pins and metal of their LVT twins, so no cell moves and no wire changes, and the GDS streams the RVT layouts.
+
+The swap is a script on the final database of release 1.0.1 (``flow/vt_swap.tcl``), which ``make`` still rebuilds unchanged. It writes its database, netlist, SPEF and GDS into a build folder of its own, and it has its own sign-off configuration with the same limits and a ``[frozen]`` table naming the start. Cells are swapped in batches by their worst setup slack at SS on the extracted parasitics, from 330 ps down to 30 ps, because an RVT cell is about a third slower at SS. After each batch the script times both corners again and takes back the swaps on any path that breaks a floor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - floor
+     - value
+     - margin over the sign-off bar
+   * - setup at SS, both modes
+     - +25 ps
+     - 5 ps over the target of +20 ps, for the extraction of the sign-off run
+   * - hold at FF, both modes
+     - +10.1 ps, or 12 ps where the start had more
+     - the start's worst, since the swaps only slow data paths
+   * - slew at SS and FF
+     - 300 ps, or no worse than the start's
+     - 20 ps under the Liberty limit of 320 ps
+   * - capacitance
+     - 10% of the limit left
+     -
+
+Functional mode comes first. Shift mode is then timed on top, which times the ``scan_en`` tree, and its cells are swapped by the same batches with the slew floor in force. An RVT buffer drives a slower edge (the BUFx4f gives 334 ps at SS where its LVT twin gives 273 ps at the same load), so without that floor the tree with the most slack would break the slew limit first.
+
+These cells stay LVT:
+
+- clock tree buffers and inverters, padding buffers included, since they set insertion delay and skew;
+- clock gates, which are stages of the tree and carry gating checks;
+- port buffers, which carry the port budgets and the drive that the hand-off views assume;
+- tie cells, which have no timing and next to no leakage;
+- taps, decap and filler, which have no timing, and the macros, which have no threshold flavour.
+
+Release 1.1 must keep setup of at least +20 ps at SS and hold of at least +10 ps at FF, inputs included, in both modes, and power at TT no higher than release 1.0.1. Its standard-cell leakage at SS and 100 C must be at most half that of release 1.0.1, measured by ``checks/leakage.tcl`` on both databases in the same run.

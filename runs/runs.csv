@@ -23,3 +23,5 @@ views,views-1,2026-12-25,,,,,,,route-4 views read back once; hand-off constraint
 signoff,release-1.0,2026-12-25,56.4,0.0,10.2,0,0,23877,make signoff from a clean clone of c153778; SIGNOFF PASS; own scripts; fault runs and views pass; outline_aspect open; --release SIGNOFF PASS; database identical to route-4; 93 min
 views,views-2,2026-12-26,,,,,,,route-4 views rebuilt; Liberty views of both modes within 0.002 ps of flat timing on every port; LEF covers the outline; read-back 36 of 36 and its fault runs fail as required
 signoff,release-1.0.1,2026-12-26,56.4,0.0,10.2,0,0,23877,route-4 database with the views of c3e38dc; signoff --release SIGNOFF PASS with the committed views rebuilt; figures as release-1.0
+eco,vt-swap-1,2026-12-26,25.4,0.0,10.7,0,0,23877,LVT to RVT swap of 57476 cells on the release 1.0.1 database in 319 s; standard-cell leakage at SS 651.8 to 161.1 uW; loop slack +271.6 ps; views within 0.002 ps of flat
+signoff,signoff-vt-1,2026-12-26,25.4,0.0,10.7,0,0,23877,threshold swap of release 1.0.1 (run vt-swap-1); SIGNOFF PASS with --record; frozen keeps all but the masters; standard-cell leakage at SS 24.7% of 1.0.1; power 85.83 mW

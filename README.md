@@ -6,9 +6,33 @@ Hampi-CPD is the cyclic-prefix timing and frequency acquisition engine of an LTE
 
 The picture is the routed design of run route-4: the five 128x64 register files in a column at the west edge, the two pairs of 2048x39 bin-sum banks at the east edge, the datapath between them, and the M7 supply pins running north-south.
 
+## Release 1.1
+
+Release 1.1 is release 1.0.1 with its leakage recovered by a threshold swap on the routed database. `make vt-swap` swaps logic cells from LVT to their RVT twins, which have the same footprint, pins and metal, by slack at SS and FF in both modes on the extracted layout, and takes back every swap that breaks a floor of setup, hold, slew or capacitance (run vt-swap-1). No cell moved and no wire changed. The flow of release 1.0.1 still builds its database, which stays in `build/hampi_cpd` as the start, and the ECO writes its own into `build/hampi_cpd_vt`. Each has its own sign-off configuration: `signoff/hampi_cpd.toml` judges release 1.0.1, and `signoff/hampi_cpd_vt.toml` judges the ECO, with the same locked limits, a `[frozen]` table that names the start, goals on setup, hold and power, and the committed views as rebuilt rows. The hand-off views, their read-back and the project's scripts read the ECO's folder. Figures below are from run signoff-vt-1 on the ECO unless another run is named, built by the flow of the release commit that run release-1.1 names.
+
+- Standard-cell leakage at SS and 100 C fell to 24.7% of release 1.0.1's (161.1 against 651.8 uW), and at TT from 0.071 to 0.014 mW. Power on the workload at TT fell from 87.32 to 85.83 mW, of which 56.53 mW are the macros.
+- 59,919 cells are RVT, 4,957 LVT and one SLVT. The clock tree, clock gates, port buffers and tie cells stay LVT, and 3,395 logic cells on the slowest paths stay LVT for setup.
+- Setup at SS is +25.4 ps (was +56.4), hold at FF +10.7 ps (was +10.2), and every input keeps at least +23.8 ps of hold at FF. Insertion and skew moved by 0.2 ps at most.
+
+`signoff run signoff/hampi_cpd_vt.toml` on the ECO gave SIGNOFF PASS, with the committed views rebuilt and the figures recorded in `runs/signoff.csv` (run signoff-vt-1). The clean `make signoff` of the release commit and `signoff run --release` on that build are recorded in run release-1.1. `outline_aspect` stays open, so the release is not fully signed off.
+
+Closed:
+- Function: the RTL is bit-exact against the reference model on every case, all twelve bench runs pass at `N_HYP` = 3 and at `N_HYP` = 2 (run bench-nhyp2), coverage is 99.5% of lines and 98.8% of branches, mutants 26 of 30 and 17 of 20, and gate-level simulation passes on the synthesized and the final netlists.
+- Logic: structure, crossings, equivalence of the RTL and the final netlist, and the rtl check pass. The sign-off command's frozen check finds only the threshold swaps between release 1.0.1 and 1.1.
+- Timing: setup, hold, pulse width, slew and capacitance are met at SS, TT and FF in both modes on extracted parasitics. Every input port keeps at least 23.8 ps of hold at FF in both modes, and `scan_en` is timed in shift mode.
+- Layout: routing, DRC, LVS, the supply grid, the macros and the placement pass, and the outline is fixed at 256.068 x 174.96 um. The static drop is 1.64% (VDD) and 1.60% (VSS) against 3%.
+- The project's scripts (clock trees at SS and FF, SLVT share, running-sum loop slack, floorplan and scan targets, scan flush on the final netlist, four-state reset, standard-cell leakage at SS against release 1.0.1) pass, and each was seen to fail on a damaged input.
+- Hand-off views: GDS, LEF, Liberty of both modes and SPEF at SS and FF, netlist, and stand-alone constraints of both modes at SS and FF, read back by `make views-check`, with every port of each Liberty view within 0.002 ps of flat timing.
+
+Open:
+- `outline_aspect`: the core is 1.475:1 where about 1.6:1 (1.52 to 1.68) is asked. The upright 2048x39 macros, 166.6 um tall, fix the core at 170.64 um, and 1.6:1 would need a core 273 um wide at 50% utilization in place of 54%. The floorplan check reports it as an open miss, listed in `signoff/pending`.
+- Cells: the size given with the targets, about 48,000 placed cells, was estimated for `N_HYP` = 2. We build `N_HYP` = 3, planned at about 62,000 placed cells (run synth-cell-count). Route-4 holds 61,629 placed cells and 64,877 routed.
+- Seven mutants survive that change no port value, and no port-level test catches them (verification notes, Mutants that survive).
+- Figures that rest on the SRAM macros use their typical views only, and DRC ran on 94 of 468 windows. The leakage at SS is static, with default state probabilities.
+
 ## Release 1.0.1
 
-Release 1.0.1 is the database of release 1.0 with hand-off views that the top can sign off with. No stage before the views ran again. Its views are built by the flow of commit `c3e38dc`, and the figures below are those of release 1.0 unless another run is named.
+Release 1.0.1 is the database of release 1.0 with hand-off views that the top can sign off with. No stage before the views ran again. Its views are built by the flow of commit `c3e38dc`, and its figures are those of release 1.0 unless another run is named.
 
 - The Liberty views now time every port within 0.002 ps of flat timing of the netlist and SPEF with the same constraints, in both modes at SS and FF. They read up to 37.9 ps better before, because the timing-model writer leaves the block's derates out of its check arcs (run views-2).
 - Shift mode has Liberty views of its own, with `scan_en` timed to both clocks.
@@ -21,47 +45,38 @@ Release 1.0.1 is the database of release 1.0 with hand-off views that the top ca
 
 ## Release 1.0
 
-Release 1.0 is the routed design of run route-4, built by the flow of commit `c98b3e9` on the RTL frozen since run signoff-route-3. Every figure below comes from run signoff-route-4 on that database, or from the run named beside it. The design passes the sign-off command (SIGNOFF PASS) and the project's own scripts, and it misses one target, the outline aspect, for the reason given below. It is therefore released with that miss open, not as fully signed off. A clean `make signoff` of the release commit `c153778`, views included, ended with SIGNOFF PASS, the own scripts, fault runs and views passing and `outline_aspect` reported open, and `signoff run --release` on the same build gave SIGNOFF PASS. The rebuilt database equals that of route-4 byte for byte, and every figure below that the run measures came out the same (run release-1.0).
-
-Closed:
-- Function: the RTL is bit-exact against the reference model on every case, all twelve bench runs pass at `N_HYP` = 3 and at `N_HYP` = 2 (run bench-nhyp2), coverage is 99.5% of lines and 98.8% of branches, mutants 26 of 30 and 17 of 20, and gate-level simulation passes on the synthesized and the final netlists.
-- Logic: structure, crossings, equivalence of the RTL and the final netlist, and the rtl check pass.
-- Timing: setup, hold, pulse width, slew and capacitance are met at SS, TT and FF in both modes on extracted parasitics. Every input port keeps at least 20.8 ps of hold at FF in both modes, and `scan_en` is timed in shift mode (run route-4).
-- Layout: routing, DRC, LVS, the supply grid, the macros and the placement pass, and the outline is fixed at 256.068 x 174.96 um. Power is 87.32 mW on the workload and the static drop 1.64% (VDD) and 1.60% (VSS) against 3%.
-- The project's scripts (clock trees at SS and FF, SLVT share, running-sum loop slack, floorplan and scan targets, scan flush on the final netlist, four-state reset) pass, and each was seen to fail on a damaged input.
-- Hand-off views: GDS, LEF, Liberty of both modes and SPEF at SS and FF, netlist, and stand-alone constraints of both modes at SS and FF, read back by `make views-check` (run views-2, integration notes).
-
-Open:
-- `outline_aspect`: the core is 1.475:1 where about 1.6:1 (1.52 to 1.68) is asked. The upright 2048x39 macros, 166.6 um tall, fix the core at 170.64 um, and 1.6:1 would need a core 273 um wide at 50% utilization in place of 54%. The floorplan check reports it as an open miss, listed in `signoff/pending`.
-- Cells: the size given with the targets, about 48,000 placed cells, was estimated for `N_HYP` = 2. We build `N_HYP` = 3, planned at about 62,000 placed cells (run synth-cell-count). Route-4 holds 61,629 placed cells and 64,877 routed.
-- Seven mutants survive that change no port value, and no port-level test catches them (verification notes, Mutants that survive).
-- Figures that rest on the SRAM macros use their typical views only, and DRC ran on 94 of 468 windows.
+Release 1.0 is the routed design of run route-4, built by the flow of commit `c98b3e9` on the RTL frozen since run signoff-route-3. Its figures come from run signoff-route-4 on that database, or from the run named beside them in the run records. The design passes the sign-off command (SIGNOFF PASS) and the project's own scripts, and it misses one target, the outline aspect, for the reason given below. It is therefore released with that miss open, not as fully signed off. A clean `make signoff` of the release commit `c153778`, views included, ended with SIGNOFF PASS, the own scripts, fault runs and views passing and `outline_aspect` reported open, and `signoff run --release` on the same build gave SIGNOFF PASS. The rebuilt database equals that of route-4 byte for byte, and every figure of that run came out the same (run release-1.0).
 
 ## Targets and results
 
+The figures are those of release 1.1.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 983.04 MHz (1017.25 ps) at SS, 5% OCV, 30 ps setup uncertainty | +56.4 ps worst setup slack, routed and extracted | signoff-route-4 |
-| hold, SS, TT and FF | no negative slack | +10.2 ps at FF, +18.5 ps at TT, +31.7 ps at SS | signoff-route-4 |
-| hold at the input ports, FF, both modes | at least 10 ps | +20.8 ps (`scan_in[0]`) | route-4 |
-| AXI4-Lite clock | 491.52 MHz (2034.5 ps) | +164.7 ps worst setup slack of the aclk path group at SS (rst_n into an aclk clock gate), routed and extracted | signoff-route-4 |
-| scan shift | 100 MHz, `scan_en` timed | +5.15 ns setup at SS (`scan_en`); hold as above | signoff-route-4 |
-| running-sum loop slack | reported on the final database | +458.9 ps at SS, extracted | signoff-route-4 |
-| search time, P = 4, both passes | under 33,000 cycles | 32,054 cycles | signoff-route-4 (bench workload) |
-| clock insertion delay, both clocks, SS and FF | at most 350 ps | clk 298.1 ps at SS, 195.0 ps at FF; aclk 272.8 ps at SS, 164.4 ps at FF | signoff-route-4 |
-| clock skew, both clocks, SS and FF | at most 80 ps | clk 57.8 ps at SS, 49.8 ps at FF; aclk 9.0 and 8.5 ps | signoff-route-4 |
-| mean insertion, aclk against clk | within 80 ps | 10.4 ps at SS, 15.7 ps at FF | signoff-route-4 |
-| DRC, LVS, routing | clean | pass, 0 router violations | signoff-route-4 |
-| power, workload | reported | 87.32 mW at TT (56.53 mW in the macros) | signoff-route-4 |
-| static IR drop | 3% per rail | 1.64% VDD, 1.60% VSS at the feed points of an assumed M8 grid | signoff-route-4 |
-| starting utilization | 54% | 53.6% before taps at the floorplan, 55.6% routed (fill and decap aside) | route-4, signoff-route-4 |
-| die | fixed at RTL freeze, 44,790 to 44,810 um2 | 256.068 x 174.96 um, 44,801.7 um2 | signoff-route-4 |
-| outline | about 1.6:1 (1.52 to 1.68), long side east-west | 251.748 x 170.64 um core, 1.475:1, open | signoff-route-4 |
-| SLVT share | at most 28% of cells | 0% (one cell) | signoff-route-4 |
-| cells | about 62,000 placed at `N_HYP` = 3 (about 48,000 at `N_HYP` = 2), at most 96,000 | 61,629 placed, 64,877 routed, 59,609 as the size check counts them (buffers and ties aside) | route-4, signoff-route-4 |
-| timing views against flat timing | no port better, none more than 10 ps worse | within 0.002 ps on every port, both modes, SS and FF | views-2 |
-| line and branch coverage | at least 90% | 99.5% and 98.8% | signoff-route-4 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, also with --release and from a clean checkout with `make signoff` | signoff-route-4, release-1.0 |
+| core clock | 983.04 MHz (1017.25 ps) at SS, 5% OCV, 30 ps setup uncertainty | +25.4 ps worst setup slack, routed and extracted (+56.4 ps before the swap) | signoff-vt-1 |
+| hold, SS, TT and FF | no negative slack | +10.7 ps at FF, +20.8 ps at TT, +35.7 ps at SS | signoff-vt-1 |
+| hold at the input ports, FF, both modes | at least 10 ps | +23.8 ps (`scan_in[0]`) | vt-swap-1 |
+| AXI4-Lite clock | 491.52 MHz (2034.5 ps) | +91.0 ps worst setup slack of the aclk path group at SS (`rst_n` into an aclk register), routed and extracted | signoff-vt-1 |
+| scan shift | 100 MHz, `scan_en` timed | +4.43 ns setup at SS (`scan_en`); hold as above | signoff-vt-1 |
+| running-sum loop slack | reported on the final database | +271.6 ps at SS, extracted (+458.9 ps before the swap) | vt-swap-1 |
+| search time, P = 4, both passes | under 33,000 cycles | 32,054 cycles | signoff-vt-1 (bench workload) |
+| clock insertion delay, both clocks, SS and FF | at most 350 ps | clk 297.9 ps at SS, 195.0 ps at FF; aclk 272.7 ps at SS, 164.3 ps at FF | vt-swap-1 |
+| clock skew, both clocks, SS and FF | at most 80 ps | clk 57.7 ps at SS, 49.8 ps at FF; aclk 9.0 and 8.5 ps | vt-swap-1 |
+| mean insertion, aclk against clk | within 80 ps | 10.4 ps at SS, 15.7 ps at FF | vt-swap-1 |
+| DRC, LVS, routing | clean | pass, 0 router violations | signoff-vt-1 |
+| power, workload | reported, not above release 1.0.1 (87.32 mW) | 85.83 mW at TT (56.53 mW in the macros) | signoff-vt-1 |
+| standard-cell leakage at SS, 100 C | at most half of release 1.0.1 | 161.1 uW against 651.8 uW (24.7%), static | vt-swap-1 |
+| leakage at TT | reported | 1.174 mW, of which 0.014 mW in standard cells (1.231 and 0.071 mW before the swap) | signoff-vt-1 |
+| static IR drop | 3% per rail | 1.64% VDD, 1.60% VSS at the feed points of an assumed M8 grid | signoff-vt-1 |
+| starting utilization | 54% | 53.6% before taps at the floorplan, 55.6% routed (fill and decap aside) | route-4, signoff-vt-1 |
+| die | fixed at RTL freeze, 44,790 to 44,810 um2 | 256.068 x 174.96 um, 44,801.7 um2 | signoff-vt-1 |
+| outline | about 1.6:1 (1.52 to 1.68), long side east-west | 251.748 x 170.64 um core, 1.475:1, open | signoff-vt-1 |
+| SLVT share | at most 28% of cells | 0% (one cell) | vt-swap-1 |
+| threshold mix | reported | 4,957 LVT, 59,919 RVT and 1 SLVT cells; 8.5%, 91.5% and 0.0% of cell area | vt-swap-1 |
+| cells | about 62,000 placed at `N_HYP` = 3 (about 48,000 at `N_HYP` = 2), at most 96,000 | 61,629 placed, 64,877 routed, 59,609 as the size check counts them (buffers and ties aside) | route-4, signoff-vt-1 |
+| timing views against flat timing | no port better, none more than 10 ps worse | within 0.002 ps on every port, both modes, SS and FF | vt-swap-1 |
+| line and branch coverage | at least 90% | 99.5% and 98.8% | signoff-vt-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.1 with the committed views rebuilt, and on release 1.0.1 | signoff-vt-1, release-1.1 |
 
 ## Tools
 

@@ -87,7 +87,7 @@ Two branches are not reached by the bench, as ``coverage/uncovered.txt`` lists:
 Sign-off on the routed design
 =============================
 
-The full sign-off runs on the routed design (runs signoff-route-3 and signoff-route-4) repeated the bench, coverage and mutant figures above, and passed gate-level simulation of the synthesized and the final netlists (twelve runs each, from random starts and from all ones), equivalence of the RTL and the final netlist with ``scan_en`` at 0, and the crossings check. The project's scan flush ran on the final netlist: all eight chains (7,228 flops) shift their patterns in exactly their lengths. The four-state reset run passed on the RTL. Each of the project's scripts was seen to fail on a damaged input (``make own-faults``).
+The full sign-off runs on the routed design (runs signoff-route-3 and signoff-route-4) repeated the bench, coverage and mutant figures above, and passed gate-level simulation of the synthesized and the final netlists (twelve runs each, from random starts and from all ones), equivalence of the RTL and the final netlist with ``scan_en`` at 0, and the crossings check. The project's scan flush ran on the final netlist: all eight chains (7,228 flops) shift their patterns in exactly their lengths. The four-state reset run passed on the RTL. Each of the project's scripts was seen to fail on a damaged input (``make own-faults``). The sign-off run of release 1.1 (run signoff-vt-1), after the threshold swap, repeated the same bench, coverage, mutant, gate-level and equivalence results on the swapped netlist, and the scan flush passed on it as well.
 
 Not run
 =======

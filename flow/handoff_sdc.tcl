@@ -80,6 +80,20 @@ foreach line $lines {
   set previous $group
   lappend body $line
 }
+# The writer lists the derates of the two macro libraries in no fixed order, so each run of derate
+# lines is sorted, and a rebuilt file equals the committed one.
+set sorted {}
+set derates {}
+foreach line [concat $body [list ""]] {
+  if {[string match "set_timing_derate *" $line]} {
+    lappend derates $line
+    continue
+  }
+  lappend sorted {*}[lsort $derates] $line
+  set derates {}
+}
+set body [lrange $sorted 0 end-1]
+
 if {[string match *-reference_pin* [join $body \n]]} {
   error "$mode $corner: a reference pin is left in the written constraints"
 }

@@ -48,6 +48,44 @@ def matching_brace(path, lines, first):
     fail(path, f"group opened on line {first + 1} is never closed")
 
 
+# ARC ORDER
+# The timing-model writer lists a pin's arcs to the two clocks in no fixed order, so the arcs of
+# each pin are sorted, and a rebuilt view equals the committed one line by line.
+def sort_arcs(path, lines):
+    pin = re.compile(r'^\s*pin\s*\(\s*"?[^")]+"?\s*\)\s*\{\s*$')
+    timing = re.compile(r"^\s*timing\s*\(\s*\)\s*\{\s*$")
+    result = []
+    number = 0
+    while number < len(lines):
+        if not pin.match(lines[number]):
+            result.append(lines[number])
+            number += 1
+            continue
+        last = matching_brace(path, lines, number)
+        body = []
+        arcs = []
+        first_arc = None
+        inner = number + 1
+        while inner < last:
+            if timing.match(lines[inner]):
+                end = matching_brace(path, lines, inner)
+                if first_arc is None:
+                    first_arc = len(body)
+                arcs.append(lines[inner:end + 1])
+                inner = end + 1
+            else:
+                body.append(lines[inner])
+                inner += 1
+        if arcs:
+            arcs.sort(key=lambda arc: "\n".join(line.strip() for line in arc))
+            body[first_arc:first_arc] = [line for arc in arcs for line in arc]
+        result.append(lines[number])
+        result.extend(body)
+        result.append(lines[last])
+        number = last + 1
+    return result
+
+
 def only(path, pattern, lines, what):
     found = [number for number, line in enumerate(lines) if re.match(pattern, line)]
     if len(found) != 1:
@@ -115,6 +153,8 @@ def main():
             result.append(f'{indent}related_ground_pin : "VSS";')
             related += 1
     lines = result
+
+    lines = sort_arcs(path, lines)
 
     # Origin
     line = only(path, r"^\s*comment\s*:", lines, "comment attribute")

@@ -88,7 +88,15 @@ The project needs these tools on the path: `signoff` (the sign-off command, vers
 make ci
 ```
 
-This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS, builds the hand-off views and reads them back (`make views`, `make views-check`), and then runs the whole sign-off, the project's own scripts (`make own-checks`) and their fault runs (`make own-faults`). It prints each listed miss as open and fails if any of the five steps fails. From an empty build folder it took 93 minutes on 15 cores (run release-1.0), half of it detailed routing at four threads, which is pinned because routing repeats exactly only at a fixed thread count. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2 (not in CI, about a minute).
+This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS, runs the leakage ECO (`make vt-swap`), builds the hand-off views of the ECO and reads them back (`make views`, `make views-check`), and then runs the sign-off command on release 1.0.1 (`signoff/hampi_cpd.toml`) and on the ECO (`signoff/hampi_cpd_vt.toml`), the project's own scripts on the ECO (`make own-checks`) and their fault runs (`make own-faults`). It prints each listed miss as open and fails if any of the six steps fails. DURATION11 Detailed routing runs at four threads, which is pinned because routing repeats exactly only at a fixed thread count. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2 (not in CI, about a minute).
+
+## How each release is built and signed off
+
+| release | database | built by | signed off by |
+|---|---|---|---|
+| 1.0 | `build/hampi_cpd/final.odb` (route-4) | `make signoff` at `c153778` | `signoff run signoff/hampi_cpd.toml --release` (run release-1.0) |
+| 1.0.1 | the same database, with the views of run views-2 | `make views views-check` at `c3e38dc` | `signoff run signoff/hampi_cpd.toml --release`, views rebuilt (run release-1.0.1) |
+| 1.1 | `build/hampi_cpd_vt/final.odb`, the threshold swap of 1.0.1 | `make signoff`, which also rebuilds 1.0.1 as the ECO's start | `signoff run signoff/hampi_cpd_vt.toml --release`, views rebuilt, and `signoff/hampi_cpd.toml` on the start (run release-1.1) |
 
 ## Contents
 

@@ -25,3 +25,5 @@ views,views-2,2026-12-26,,,,,,,route-4 views rebuilt; Liberty views of both mode
 signoff,release-1.0.1,2026-12-26,56.4,0.0,10.2,0,0,23877,route-4 database with the views of c3e38dc; signoff --release SIGNOFF PASS with the committed views rebuilt; figures as release-1.0
 eco,vt-swap-1,2026-12-26,25.4,0.0,10.7,0,0,23877,LVT to RVT swap of 57476 cells on the release 1.0.1 database in 319 s; standard-cell leakage at SS 651.8 to 161.1 uW; loop slack +271.6 ps; views within 0.002 ps of flat
 signoff,signoff-vt-1,2026-12-26,25.4,0.0,10.7,0,0,23877,threshold swap of release 1.0.1 (run vt-swap-1); SIGNOFF PASS with --record; frozen keeps all but the masters; standard-cell leakage at SS 24.7% of 1.0.1; power 85.83 mW
+signoff,release-1.1-clean-1,2026-12-26,25.4,0.0,10.7,0,0,23877,make signoff from a clean clone of 9aff177 in 125 min; databases identical to route-4 and vt-swap-1; ECO sign-off FAIL on rebuilt only (arc and derate order in four views); 1.0.1 SIGNOFF PASS; own scripts and fault runs pass
+signoff,release-1.1,2026-12-26,25.4,0.0,10.7,0,0,23877,make signoff from a clean clone of 20516d0; views byte for byte as committed; SIGNOFF PASS on 1.0.1 and on the ECO; --release SIGNOFF PASS (31 passed)

@@ -8,13 +8,13 @@ The picture is the routed design of run route-4: the five 128x64 register files 
 
 ## Release 1.1
 
-Release 1.1 is release 1.0.1 with its leakage recovered by a threshold swap on the routed database. `make vt-swap` swaps logic cells from LVT to their RVT twins, which have the same footprint, pins and metal, by slack at SS and FF in both modes on the extracted layout, and takes back every swap that breaks a floor of setup, hold, slew or capacitance (run vt-swap-1). No cell moved and no wire changed. The flow of release 1.0.1 still builds its database, which stays in `build/hampi_cpd` as the start, and the ECO writes its own into `build/hampi_cpd_vt`. Each has its own sign-off configuration: `signoff/hampi_cpd.toml` judges release 1.0.1, and `signoff/hampi_cpd_vt.toml` judges the ECO, with the same locked limits, a `[frozen]` table that names the start, goals on setup, hold and power, and the committed views as rebuilt rows. The hand-off views, their read-back and the project's scripts read the ECO's folder. Figures below are from run signoff-vt-1 on the ECO unless another run is named, built by the flow of the release commit that run release-1.1 names.
+Release 1.1 is release 1.0.1 with its leakage recovered by a threshold swap on the routed database. `make vt-swap` swaps logic cells from LVT to their RVT twins, which have the same footprint, pins and metal, by slack at SS and FF in both modes on the extracted layout, and takes back every swap that breaks a floor of setup, hold, slew or capacitance (run vt-swap-1). No cell moved and no wire changed. The flow of release 1.0.1 still builds its database, which stays in `build/hampi_cpd` as the start, and the ECO writes its own into `build/hampi_cpd_vt`. Each has its own sign-off configuration: `signoff/hampi_cpd.toml` judges release 1.0.1, and `signoff/hampi_cpd_vt.toml` judges the ECO, with the same locked limits, a `[frozen]` table that names the start, goals on setup, hold and power, and the committed views as rebuilt rows. The hand-off views, their read-back and the project's scripts read the ECO's folder. Figures below are from run signoff-vt-1 on the ECO unless another run is named, built by the flow of the release commit `20516d0`.
 
 - Standard-cell leakage at SS and 100 C fell to 24.7% of release 1.0.1's (161.1 against 651.8 uW), and at TT from 0.071 to 0.014 mW. Power on the workload at TT fell from 87.32 to 85.83 mW, of which 56.53 mW are the macros.
 - 59,919 cells are RVT, 4,957 LVT and one SLVT. The clock tree, clock gates, port buffers and tie cells stay LVT, and 3,395 logic cells on the slowest paths stay LVT for setup.
 - Setup at SS is +25.4 ps (was +56.4), hold at FF +10.7 ps (was +10.2), and every input keeps at least +23.8 ps of hold at FF. Insertion and skew moved by 0.2 ps at most.
 
-`signoff run signoff/hampi_cpd_vt.toml` on the ECO gave SIGNOFF PASS, with the committed views rebuilt and the figures recorded in `runs/signoff.csv` (run signoff-vt-1). The clean `make signoff` of the release commit and `signoff run --release` on that build are recorded in run release-1.1. `outline_aspect` stays open, so the release is not fully signed off.
+`signoff run signoff/hampi_cpd_vt.toml` on the ECO gave SIGNOFF PASS, with the committed views rebuilt and the figures recorded in `runs/signoff.csv` (run signoff-vt-1). A clean `make signoff` of the release commit `20516d0` ended with SIGNOFF PASS on both configurations, the read-back and the project's scripts and fault runs passing and `outline_aspect` reported open, and `signoff run signoff/hampi_cpd_vt.toml --release` on that build gave SIGNOFF PASS (run release-1.1). A first clean run, of `9aff177`, failed `rebuilt` on four views whose arcs or derate lines came out in another order, which the release commit fixes. `outline_aspect` stays open, so the release is not fully signed off.
 
 Closed:
 - Function: the RTL is bit-exact against the reference model on every case, all twelve bench runs pass at `N_HYP` = 3 and at `N_HYP` = 2 (run bench-nhyp2), coverage is 99.5% of lines and 98.8% of branches, mutants 26 of 30 and 17 of 20, and gate-level simulation passes on the synthesized and the final netlists.
@@ -88,7 +88,7 @@ The project needs these tools on the path: `signoff` (the sign-off command, vers
 make ci
 ```
 
-This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS, runs the leakage ECO (`make vt-swap`), builds the hand-off views of the ECO and reads them back (`make views`, `make views-check`), and then runs the sign-off command on release 1.0.1 (`signoff/hampi_cpd.toml`) and on the ECO (`signoff/hampi_cpd_vt.toml`), the project's own scripts on the ECO (`make own-checks`) and their fault runs (`make own-faults`). It prints each listed miss as open and fails if any of the six steps fails. DURATION11 Detailed routing runs at four threads, which is pinned because routing repeats exactly only at a fixed thread count. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2 (not in CI, about a minute).
+This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes. `make signoff` rebuilds everything to GDS, runs the leakage ECO (`make vt-swap`), builds the hand-off views of the ECO and reads them back (`make views`, `make views-check`), and then runs the sign-off command on release 1.0.1 (`signoff/hampi_cpd.toml`) and on the ECO (`signoff/hampi_cpd_vt.toml`), the project's own scripts on the ECO (`make own-checks`) and their fault runs (`make own-faults`). It prints each listed miss as open and fails if any of the six steps fails. From an empty build folder it took about two hours on 15 cores (run release-1.1). Detailed routing runs at four threads, which is pinned because routing repeats exactly only at a fixed thread count. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2 (not in CI, about a minute).
 
 ## How each release is built and signed off
 
@@ -96,7 +96,7 @@ This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only loc
 |---|---|---|---|
 | 1.0 | `build/hampi_cpd/final.odb` (route-4) | `make signoff` at `c153778` | `signoff run signoff/hampi_cpd.toml --release` (run release-1.0) |
 | 1.0.1 | the same database, with the views of run views-2 | `make views views-check` at `c3e38dc` | `signoff run signoff/hampi_cpd.toml --release`, views rebuilt (run release-1.0.1) |
-| 1.1 | `build/hampi_cpd_vt/final.odb`, the threshold swap of 1.0.1 | `make signoff`, which also rebuilds 1.0.1 as the ECO's start | `signoff run signoff/hampi_cpd_vt.toml --release`, views rebuilt, and `signoff/hampi_cpd.toml` on the start (run release-1.1) |
+| 1.1 | `build/hampi_cpd_vt/final.odb`, the threshold swap of 1.0.1 | `make signoff` at `20516d0`, which also rebuilds 1.0.1 as the ECO's start | `signoff run signoff/hampi_cpd_vt.toml --release`, views rebuilt, and `signoff/hampi_cpd.toml` on the start (run release-1.1) |
 
 ## Contents
 

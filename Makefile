@@ -73,10 +73,12 @@ clean:
 	rm -rf $(BUILD)
 
 include flow/backend.mk
+include eco/total/eco.mk
 
 # LANDING CHECKS
-# The README's test command: bench, coverage and mutants, the flow through placement, the early
-# sign-off of the placed database, and the floorplan, scan and reset checks with their fault runs.
+# The README's test command: bench, coverage and mutants of the release sources and of the patched
+# copy of release 1.2, the flow through placement, the early sign-off of the placed database, and
+# the floorplan, scan and reset checks with their fault runs.
 SIGNOFF_CONFIG := signoff/hampi_cpd.toml
 
 .PHONY: ci ci-function ci-checks signoff own-checks own-faults
@@ -85,6 +87,10 @@ ci: ci-function ci-place ci-checks
 ci-function:
 	python3 -m pytest -q -p no:cacheprovider model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) eco-src
+	cd $(TOTAL_SRC) && python3 -m pytest -q -p no:cacheprovider model
+	signoff run $(TOTAL_CONFIG) --only design,bench,coverage,mutants --out build/signoff/ci_total
+	signoff run signoff/hampi_cpd_total_new_logic.toml --only mutants --out build/signoff/ci_new_logic
 
 ci-checks: $(BUILD)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_place.odb
@@ -95,32 +101,47 @@ ci-checks: $(BUILD)/6_place.odb
 
 # N_HYP = 2 BENCH
 # Not in CI. The bench on the RTL built with N_HYP = 2, against cases that the model writes for two
-# hypotheses, then twice on wrong expected words, where it must fail.
-.PHONY: bench-nhyp2
+# hypotheses, then twice on wrong expected words, where it must fail. The second target does the
+# same on the patched copy of release 1.2.
+.PHONY: bench-nhyp2 bench-nhyp2-total
 bench-nhyp2:
 	tests/bench_nhyp2.sh build/nhyp2
 
-# SIGN-OFF
-# Everything from a clean build to GDS, the leakage ECO, the hand-off views of the release and their
-# read-back, then the sign-off command on release 1.0.1 and on the ECO, each with its own
-# configuration, and the project's own scripts on the ECO. The views come before the sign-off
-# command, which compares the committed views with the ones just built. Every step runs even after a
-# miss, and the target fails if any of them failed.
-ECO_CONFIG := signoff/hampi_cpd_vt.toml
+bench-nhyp2-total: eco-src
+	$(TOTAL_SRC)/tests/bench_nhyp2.sh $(CURDIR)/build/nhyp2_total
 
-signoff: $(BUILD)/final.gds $(RELEASE)/final.gds
+# SIGN-OFF
+# Everything from a clean build to GDS, the leakage ECO of release 1.1 and the functional ECO of
+# release 1.2, the hand-off views of the newest release and their read-back, then the sign-off
+# command on each release with its own configuration, and the project's own scripts on the newest.
+# The views come before the sign-off command, which compares the committed views with the ones just
+# built. Every step runs even after a miss, and the target fails if any of them failed.
+VT_CONFIG := signoff/hampi_cpd_vt.toml
+TOTAL_CONFIG := signoff/hampi_cpd_total.toml
+
+signoff: $(BUILD)/final.gds $(VT_BUILD)/final.gds $(RELEASE)/final.gds
 	$(MAKE) views; echo $$? > $(RELEASE)/views.status
 	$(MAKE) views-check; echo $$? > $(RELEASE)/views-check.status
 	signoff run $(SIGNOFF_CONFIG); echo $$? > $(RELEASE)/signoff-start.status
-	signoff run $(ECO_CONFIG); echo $$? > $(RELEASE)/signoff.status
+	signoff run $(VT_CONFIG); echo $$? > $(RELEASE)/signoff-vt.status
+	signoff run $(TOTAL_CONFIG); echo $$? > $(RELEASE)/signoff.status
 	$(MAKE) own-checks; echo $$? > $(RELEASE)/own-checks.status
 	$(MAKE) own-faults; echo $$? > $(RELEASE)/own-faults.status
 	checks/open_misses.sh $(RELEASE)
 
-# The floorplan is that of release 1.0.1, and the leakage at SS is measured on both databases
+# The floorplan is that of release 1.0.1, the leakage at SS is measured against it, and the clock
+# gates that gained registers are measured on release 1.1 and on the ECO. The new cells' power
+# comes from the sign-off run's report of each instance.
+ECO_GATES := u_regs/u_results_gate.u_icg g_hypothesis[0].u_peak/u_clock_gate.u_icg \
+  g_hypothesis[1].u_peak/u_clock_gate.u_icg g_hypothesis[2].u_peak/u_clock_gate.u_icg
+
 own-checks: $(RELEASE)/final.odb
 	status=0; \
 	$(MAKE) clock-tree || status=1; \
+	for corner in SS FF; do \
+	  GATES="$(ECO_GATES)" CORNER=$$corner ODB=$(VT_BUILD)/final.odb SPEF=$(VT_BUILD)/final_$$corner.spef \
+	    openroad -no_init -exit -log $(RELEASE)/logs/check_gates_start_$$corner.log checks/clock_tree.tcl || status=1; \
+	done; \
 	ODB=$(RELEASE)/final.odb openroad -no_init -exit -log $(RELEASE)/logs/check_vt.log checks/vt_share.tcl || status=1; \
 	ODB=$(RELEASE)/final.odb SPEF=$(RELEASE)/final_SS.spef CLOCK_TREE_BUILT=1 \
 	  openroad -no_init -exit -log $(RELEASE)/logs/check_loop.log checks/loop_slack.tcl || status=1; \
@@ -128,8 +149,15 @@ own-checks: $(RELEASE)/final.odb
 	  openroad -no_init -exit -log $(RELEASE)/logs/check_floorplan_final.log checks/floorplan.tcl || status=1; \
 	checks/scan_flush.sh $(RELEASE)/final.v build/checks/scan_flush_final || status=1; \
 	checks/reset_x.sh || status=1; \
+	checks/reset_x.sh $(TOTAL_SRC) build/checks/reset_x_total || status=1; \
 	START_ODB=$(BUILD)/final.odb ECO_ODB=$(RELEASE)/final.odb \
 	  openroad -no_init -exit -log $(RELEASE)/logs/check_leakage.log checks/leakage.tcl || status=1; \
+	ODB=$(RELEASE)/final.odb NEW_CELLS=$(RELEASE)/eco/new_cells.tsv NEW_NETS=$(RELEASE)/eco/new_nets.tsv \
+	  OUT=$(RELEASE)/reports/eco_placement openroad -no_init -exit -log $(RELEASE)/logs/check_eco_placement.log \
+	  checks/eco_placement.tcl || status=1; \
+	python3 checks/eco_power.py build/signoff/hampi_cpd_total/power/instances.tsv $(RELEASE)/eco/new_cells.tsv \
+	  > $(RELEASE)/logs/check_eco_power.log 2>&1 || status=1; \
+	cat $(RELEASE)/logs/check_eco_power.log; \
 	exit $$status
 
 # Each of the scripts above run once on a damaged copy of its input, where it must fail
@@ -137,6 +165,8 @@ own-faults: $(RELEASE)/final.odb
 	status=0; \
 	checks/own_faults.sh $(RELEASE) build/checks/own_faults || status=1; \
 	checks/leakage_fault.sh $(BUILD)/final.odb build/checks/leakage_fault || status=1; \
+	checks/eco_faults.sh $(RELEASE) build/signoff/hampi_cpd_total/power/instances.tsv build/checks/eco_faults || status=1; \
+	eco/total/hold_assertion_fault.sh $(TOTAL_SRC) build/checks/hold_assertion_fault || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

@@ -47,18 +47,23 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # Register clock pins and the macros' clock pins. Clock gates and the tree's buffers and inverters
 # are stages of the tree, not sinks.
 set sinks {}
+set sink_pins [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
-      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $name]
       if {$pin ne "" && [llength [get_property $pin clocks]]} {
         lappend sinks $pin
+        dict set sink_pins $name $pin
       }
     }
   } elseif {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-    lappend sinks [sta::find_pin "[$inst getName]/CLK"]
+    set name "[$inst getName]/CLK"
+    lappend sinks [sta::find_pin $name]
+    dict set sink_pins $name [lindex $sinks end]
   }
 }
 if {![llength $sinks]} {
@@ -116,11 +121,100 @@ if {abs($balance) > $balance_limit} {
   lappend failures [format "mean insertions of aclk and clk differ by %.1f ps, over %.0f ps" $balance $balance_limit]
 }
 
+# CLOCK GATES
+# Sinks of each gate in GATES, found from its GCLK through the tree's buffers and inverters. A name
+# may be given with or without the database's backslash escapes, and a stripped name that two
+# instances share is taken for neither.
+set gates {}
+if {[info exists ::env(GATES)]} {
+  set gates [regexp -all -inline {\S+} $::env(GATES)]
+}
+if {[llength $gates]} {
+  set block [ord::get_db_block]
+  set plain_names [dict create]
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    dict set plain_names $plain [expr {[dict exists $plain_names $plain] ? "NULL" : $inst}]
+  }
+  set rows {}
+  foreach gate $gates {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL" && [dict exists $plain_names [string map {\\ {}} $gate]]} {
+      set inst [dict get $plain_names [string map {\\ {}} $gate]]
+    }
+    if {$inst eq "NULL"} {
+      lappend failures "clock gate $gate is not in the database"
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      lappend failures "clock gate $gate ([[$inst getMaster] getName]) has no connected GCLK pin"
+      continue
+    }
+
+    set entries {}
+    set clocks {}
+    set nets [list [$output getNet]]
+    set visited [dict create]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {[dict exists $visited [$net getName]]} continue
+      dict set visited [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set name "[$load getName]/[[$iterm getMTerm] getName]"
+        if {[dict exists $sink_pins $name]} {
+          set pin [dict get $sink_pins $name]
+          lappend entries [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+          lappend clocks {*}[lmap clock [get_property $pin clocks] {get_name $clock}]
+          continue
+        }
+        set cell [sta::find_liberty_cell [[$load getMaster] getName]]
+        if {$cell eq "" || !([$cell is_buffer] || [$cell is_inverter])} continue
+        foreach stage_output [$load getITerms] {
+          if {[$stage_output isOutputSignal] && [$stage_output getNet] ne "NULL"} {
+            lappend nets [$stage_output getNet]
+          }
+        }
+      }
+    }
+    if {![llength $entries]} {
+      lappend failures "clock gate $gate reaches no register or macro clock pin"
+      continue
+    }
+
+    set sorted [lsort -real -index 0 $entries]
+    lassign [lindex $sorted 0] earliest earliest_pin
+    lassign [lindex $sorted end] latest latest_pin
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / [llength $entries]}]
+    set skew [expr {$latest - $earliest}]
+    lappend rows [list [string map {\\ {}} [$inst getName]] [join [lsort -unique $clocks] ,] \
+      [llength $entries] $earliest $mean $latest $skew]
+    if {$latest > $insertion_limit} {
+      lappend failures [format "gate %s insertion reaches %.1f ps at %s, over %.0f ps" $gate $latest $latest_pin $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      lappend failures [format "gate %s skew is %.1f ps, over %.0f ps" $gate $skew $skew_limit]
+    }
+  }
+
+  set width [tcl::mathfunc::max 4 {*}[lmap row $rows {string length [lindex $row 0]}]]
+  puts [format "  %-*s %-5s %6s %8s %8s %8s %8s   (ps)" $width gate clock sinks min mean max skew]
+  foreach row $rows {
+    puts [format "  %-*s %-5s %6d %8.1f %8.1f %8.1f %8.1f" $width {*}$row]
+  }
+}
+
 foreach failure $failures {
   puts "clock_tree: FAIL: $corner: $failure"
 }
 if {[llength $failures]} {
   exit 1
 }
-puts [format "clock_tree: pass at %s, insertion up to %.1f ps, skew clk %.1f ps and aclk %.1f ps, means %.1f ps apart" \
-  $corner [tcl::mathfunc::max {*}[dict values $latests]] [dict get $skews clk] [dict get $skews aclk] $balance]
+set gate_note ""
+if {[llength $gates]} {
+  set gate_note ", [llength $gates] clock gates within the limits"
+}
+puts [format "clock_tree: pass at %s, insertion up to %.1f ps, skew clk %.1f ps and aclk %.1f ps, means %.1f ps apart%s" \
+  $corner [tcl::mathfunc::max {*}[dict values $latests]] [dict get $skews clk] [dict get $skews aclk] $balance $gate_note]

@@ -154,3 +154,43 @@ The plans for release 1.0.1 (hand-off views that the top can sign off with) and 
      - serious
      - Slew and capacitance at SS and FF in both modes are floors after each batch, with swaps undone where they break one.
      - sign-off of the ECO, electrical check in both modes (run vt-swap-1)
+
+Review of the plan for release 1.2
+==================================
+
+The plan for release 1.2 (TOTAL_h, the sum of the bin sums, as a functional ECO on release 1.1) was reviewed in the same way before the work, against the specification, the interface description, the RTL and the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6
+     - Search A ends with results and ``aresetn`` falls during search B. The results gate is forced open and every result register clears, as the interface requires of all registers, so TOTAL_h cannot also stay unchanged across ``aresetn``.
+     - serious
+     - TOTAL_h returns to 0 on ``aresetn`` like PEAK_h, and stays unchanged only when a search ends with an error or LOST.
+     - patched bench ``axi_reset`` and ``axi_collisions`` (``aresetn`` in mid-search after a search with results reads 0), on the RTL and both netlists
+   * - R7
+     - The bench drives one ``dut`` instance with the RTL and both netlists. The crossing word and the load strobe are internal nets, absent or renamed in the netlists, so a bench assertion on them fails to elaborate at gate level or shows nothing there.
+     - serious
+     - The hold of the crossing word is an assertion in the patched RTL, left out of synthesis. A case whose pass 2 carries other samples than pass 1 shows any accumulation after pass 1 at the ports, on all three.
+     - assertion in ``hcpd_peak``; case ``pass2_other`` in the patched bench run ``back_to_back``, on the RTL and both netlists
+   * - R8
+     - A snapshot whose I/Q parts all lie within -11 to 11 rounds every product to 0, so every bin sum, VALUE and TOTAL are 0, and the software's ratio divides by zero.
+     - moderate
+     - The interface description says that TOTAL_h = 0 with VALUE = 0 means no correlation, and that software must test for it before it divides.
+     - case ``weak`` in the patched bench run ``impulse`` (reads 0 and 0); model unit test
+   * - R9
+     - 3,840 bin sums at the 19-bit ceiling give 2,013,262,080, below 2^31 - 1, so the saturating arm of the total is never taken. Its branch stays uncovered, and a mutant on it cannot be caught at the ports.
+     - moderate
+     - The saturation stays, since every accumulator saturates. The specification states that no input reaches it, as for the bin sums, and coverage and the mutant results list the branch and any survivor on it with that reason.
+     - model unit test that forces the saturation; coverage exclusion with its reason in ``signoff/hampi_cpd_total.toml``
+   * - R10
+     - The clock tree script reports per clock, not per gate, ``power_mw`` is one figure, and ``cells_moved`` is 0 by construction once every start cell is locked, so three targets had no script that measures them.
+     - moderate
+     - The clock tree script reports sinks, insertion and skew under named gates on both databases, the new cells' power is summed from the sign-off run's report of each instance, and the placement of the new cells is reported by net length and cone span.
+     - ``checks/clock_tree.tcl`` with ``GATES``, ``checks/eco_power.py``, ``checks/eco_placement.tcl`` and their fault runs (``checks/eco_faults.sh``), in ``make signoff``

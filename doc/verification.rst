@@ -72,7 +72,7 @@ From ``signoff run --only design,bench,coverage,mutants`` on the bench as commit
 Mutants that survive
 ====================
 
-The same seven survive in every run so far, the full sign-off runs on the routed design included (runs signoff-route-3 and signoff-route-4: numbers 5, 9, 10 and 13 of the draw over all modules, 90, 92 and 105 of the control draw). Each survivor was worked through by hand. None of them changes a value at a port, so no port-level test can catch them, and the bench, which may not reach inside the design, has no better test for them. They stay listed here as a weakness of the bench: a fault of the same kind would pass it too.
+The same seven survive in every run so far, the full sign-off runs on the routed design included (runs signoff-route-3 and signoff-route-4: numbers 5, 9, 10 and 13 of the draw over all modules, 90, 92 and 105 of the control draw). Each survivor was analysed against the specification. None of them changes a value at a port, so no port-level test can catch them, and the bench, which may not reach inside the design, has no better test for them. They stay listed here as a weakness of the bench: a fault of the same kind would pass it too.
 
 - A clock gate held open, or not forced open in reset (peak unit, bin-sum unit, CORDICs). The extra clocking only moves pipeline data that is cleared, masked or refilled before an output uses it, and the peak unit has no reset flops.
 - Delay stage 3 written while no pass runs. The slot is rewritten by the next pass before it is read, and products are zero while ``n < L``.
@@ -88,6 +88,26 @@ Sign-off on the routed design
 =============================
 
 The full sign-off runs on the routed design (runs signoff-route-3 and signoff-route-4) repeated the bench, coverage and mutant figures above, and passed gate-level simulation of the synthesized and the final netlists (twelve runs each, from random starts and from all ones), equivalence of the RTL and the final netlist with ``scan_en`` at 0, and the crossings check. The project's scan flush ran on the final netlist: all eight chains (7,228 flops) shift their patterns in exactly their lengths. The four-state reset run passed on the RTL. Each of the project's scripts was seen to fail on a damaged input (``make own-faults``). The sign-off run of release 1.1 (run signoff-vt-1), after the threshold swap, repeated the same bench, coverage, mutant, gate-level and equivalence results on the swapped netlist, and the scan flush passed on it as well.
+
+Release 1.2
+===========
+
+Release 1.2 adds TOTAL_h. Its RTL, model, case generator, cases and bench changes are patches in ``eco/total`` that ``make eco-src`` applies to a copy in ``build/hampi_cpd_total/src``, since ``tb/`` and ``tests/cases`` stay as released. ``signoff/hampi_cpd_total.toml`` points the sign-off command at that copy, so bench, coverage, mutants, gate-level simulation, ``equiv`` and ``rtl`` judge the patched RTL.
+
+- The model forms TOTAL_h from the same bins as PEAK_h, saturating at 2^31 - 1, and takes separate pass-2 samples. Its unit tests (16) check the sum against the traced bins, force the saturation with bins that no input gives, and cover a disabled hypothesis, the weak snapshot and a pass 2 with other samples. Each new test failed on a deliberately wrong model.
+- The cases carry three words per hypothesis (PEAK_h, ANGLE_h, TOTAL_h) and a flag for a pass-2 sample file. Two cases are new: ``weak``, whose I/Q parts all lie within -11 to 11, and ``pass2_other``, whose pass 2 carries another signal.
+- The bench reads TOTAL_h of every hypothesis wherever it reads PEAK_h, on every case, at the ports only, so the same bench runs on both netlists. Directed checks sit in the runs whose subject they share: a disabled hypothesis (``periods1``), error endings (``errors``), LOST (``core_reset``), ``aresetn`` in mid-search after a search with results (``axi_reset``, ``axi_collisions``), a read in the cycle that the results load (``axi_collisions``), ``P`` = 1 and 40, the weak snapshot (``impulse``) and ``pass2_other`` (``back_to_back``).
+- The hold of the crossing word is an assertion in ``hcpd_peak``, left out of synthesis: if the unit was disabled before an edge, that edge leaves the total unchanged. ``eco/total/hold_assertion_fault.sh`` builds the bench once with a total that also adds while the unit is disabled, and the assertion stops the workload run.
+
+Fault runs of the patched bench: one TOTAL word of one case changed fails 8 of the 12 runs, a total that keeps adding in pass 2 fails all 12, a total that survives ``aresetn`` fails ``axi_reset``, ``crossing_resets`` and ``axi_collisions``, and a total loaded one ``aclk`` cycle late fails ``axi_collisions``.
+
+The default draw of mutants lands on no new statement, so ``signoff/hampi_cpd_total_new_logic.toml`` draws a second set from the changed modules alone (``hcpd_peak``, ``hcpd_regs`` and the top), with every other module simulated as written. It caught 27 of 30 and 19 of 20. Four survive, and each was analysed against the specification:
+
+- The hold arm of the total inverted in one bit (two draws). The peak unit's clock gate closes on the cycle of the last write of the last period, so no edge takes the hold arm after that write, and bin 0 of the last period overwrites whatever the arm did before it. A probe run counted zero gated edges between the last write and the gate closing, in every hypothesis.
+- The offset unit's clock gate enable held open. The extra clocking in pass 1 is cleared at the start of pass 2, as with the survivors above.
+- ``scan_en`` of a moving-sum unit held low. It shows only in shift mode, which the functional bench does not enter.
+
+The saturating arm of the total is not reached, for the reason that the specification gives, and coverage lists it with that reason (an exclusion in ``signoff/hampi_cpd_total.toml``), as it does for the bin sums. ``make bench-nhyp2-total`` runs the patched bench on the patched RTL built with ``N_HYP`` = 2.
 
 Not run
 =======

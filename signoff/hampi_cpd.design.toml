@@ -1,4 +1,3 @@
-design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
 [[mode]]

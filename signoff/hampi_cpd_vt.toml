@@ -1,4 +1,5 @@
 include = ["signoff/hampi_cpd.limits.toml", "signoff/power_sources.toml", "signoff/hampi_cpd.design.toml"]
+design = "design.json"
 
 [files]
 synth = "build/hampi_cpd/1_synth.v"
@@ -25,15 +26,3 @@ min = 0.010
 [[goal]]
 figure = "power_mw"
 max = 87.32
-
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/hampi_cpd_vt/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/hampi_cpd_vt/views/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "build/hampi_cpd_vt/views/*.sdc"

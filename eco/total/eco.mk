@@ -1,0 +1,53 @@
+# RELEASE 1.2: TOTAL BIN SUMS
+# A functional ECO on the routed database of release 1.1. The release sources stay as they are, so
+# that 1.0.1 and 1.1 still rebuild; the patches of eco/total are applied to a copy in the build
+# folder, which the unchanged synthesis script resynthesises. The fan-in cones of the new and
+# changed registers are copied from that netlist into the database, placed next to what they
+# connect to with every start cell locked, and routed incrementally.
+TOTAL_BUILD := build/$(TOP)_total
+TOTAL_SRC := $(TOTAL_BUILD)/src
+TOTAL_RTL = $(addprefix $(TOTAL_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOTAL_SRC)/design.json))
+RELEASE := $(TOTAL_BUILD)
+
+SOURCES_total_synth = $(TOTAL_RTL) flow/synth.tcl flow/platform.tcl constraints/func.sdc
+SOURCES_total_cones := eco/total/cones.py eco/total/flatten.tcl eco/total/start_cells.tcl flow/platform.tcl
+SOURCES_total_place := eco/total/eco_place.tcl $(BACKEND_COMMON)
+SOURCES_total_route := eco/total/eco_route.tcl $(BACKEND_COMMON)
+SOURCES_total_finish := eco/total/eco_finish.tcl flow/vt_swap.tcl $(BACKEND_COMMON)
+
+.PHONY: eco-total eco-src
+eco-total: $(TOTAL_BUILD)/final.gds
+eco-src: $(TOTAL_SRC)/design.json
+
+# The copy is written again only when its content changes
+$(TOTAL_SRC)/design.json $(TOTAL_BUILD)/design.json &: FORCE
+	eco/total/make_copy.sh $(TOTAL_BUILD)
+
+$(STAMPS)/total_synth.sha: $(TOTAL_SRC)/design.json
+
+$(TOTAL_BUILD)/1_synth.v: $(STAMPS)/total_synth.sha
+	mkdir -p $(TOTAL_BUILD)/logs
+	N_HYP=$(N_HYP) OUT_DIR=$(TOTAL_BUILD) RTL_FILES="$(TOTAL_RTL)" \
+	  yosys -q -l $(TOTAL_BUILD)/logs/1_synth.log -c flow/synth.tcl
+
+# Cones of the totals, their copies on aclk and the read data flops
+$(TOTAL_BUILD)/patch.tcl: $(TOTAL_BUILD)/1_synth.v $(VT_BUILD)/final.odb $(STAMPS)/total_cones.sha
+	NETLIST=$(TOTAL_BUILD)/1_synth.v JSON=$(TOTAL_BUILD)/1_synth_flat.json yosys -q -c eco/total/flatten.tcl
+	ODB=$(VT_BUILD)/final.odb OUT=$(TOTAL_BUILD)/start_cells.tsv openroad -no_init -exit \
+	  -log $(TOTAL_BUILD)/logs/start_cells.log eco/total/start_cells.tcl
+	python3 eco/total/cones.py $(TOTAL_BUILD)/1_synth_flat.json $(TOTAL_BUILD)/start_cells.tsv $@ \
+	  --changed 'u_regs/axi_rdata\[\d+\]\$$.*' --flow-made 'clone_.*' | tee $(TOTAL_BUILD)/logs/cones.log
+
+$(TOTAL_BUILD)/eco_place.odb: $(TOTAL_BUILD)/patch.tcl $(STAMPS)/total_place.sha
+	START_DIR=$(VT_BUILD) OUT_DIR=$(TOTAL_BUILD) PATCH=$(TOTAL_BUILD)/patch.tcl openroad -no_init -exit \
+	  -log $(TOTAL_BUILD)/logs/eco_place.log eco/total/eco_place.tcl
+
+$(TOTAL_BUILD)/eco_route.odb: $(TOTAL_BUILD)/eco_place.odb $(STAMPS)/total_route.sha
+	OUT_DIR=$(TOTAL_BUILD) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -exit \
+	  -log $(TOTAL_BUILD)/logs/eco_route.log eco/total/eco_route.tcl
+
+$(TOTAL_BUILD)/final.odb $(TOTAL_BUILD)/final.def $(TOTAL_BUILD)/final.v &: $(TOTAL_BUILD)/eco_route.odb $(STAMPS)/total_finish.sha
+	OUT_DIR=$(TOTAL_BUILD) openroad -no_init -exit -log $(TOTAL_BUILD)/logs/eco_finish.log eco/total/eco_finish.tcl
+
+$(TOTAL_BUILD)/final.gds: $(TOTAL_BUILD)/final.def $(STAMPS)/gds.sha
+	$(call STREAM_GDS,$(TOTAL_BUILD))

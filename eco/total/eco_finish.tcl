@@ -1,0 +1,143 @@
+source flow/backend.tcl
+
+set started [clock seconds]
+set eco_dir $out_dir/eco
+
+# ROUTED ECO
+# Timed on its own extraction, with the port budgets from the mean arrival at FF, as in the
+# threshold swap of release 1.1.
+read_db $out_dir/eco_route.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+read_corners
+source $rc_tcl
+set ::clock_tree_built 1
+set ::port_budget_corner FF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {SS FF} {
+  write_spef $out_dir/eco_route_$corner.spef
+}
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/eco_route_$corner.spef
+}
+read_constraints constraints/func.sdc
+
+# THRESHOLD PLAN
+# New cells follow the swap rules of release 1.1: the procedures of its script, the same floors and
+# batches, on the new logic cells alone.
+set file [open flow/vt_swap.tcl]
+set command ""
+foreach line [split [read $file] \n] {
+  append command $line \n
+  if {[info complete $command]} {
+    if {[regexp {^proc } $command]} {
+      eval $command
+    }
+    set command ""
+  }
+}
+close $file
+
+set setup_floor 25.0
+set hold_margin 12.0
+set slew_floor 300.0
+set cap_margin 0.10
+set thresholds {330 250 190 150 120 95 75 60 48 38 30}
+set_max_transition $slew_floor [current_design]
+
+set instance_by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_by_name [string map {\\ {}} [$inst getName]] $inst
+}
+set candidates {}
+set kept [dict create]
+set file [open $eco_dir/new_cells.tsv]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] name master group
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco finish: new cell $name is not in the routed database"
+  }
+  set master_name [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_L $master_name]} continue
+  if {[regexp {^(TIE|ICG)} $master_name]} {
+    dict incr kept [string range $master_name 0 2]
+    continue
+  }
+  if {[$db findMaster [regsub {_L$} $master_name _R]] eq "NULL"} {
+    dict incr kept no_rvt_twin
+    continue
+  }
+  lappend candidates $inst
+}
+close $file
+vt_swap_log "[llength $candidates] new LVT logic cells can be swapped, kept: $kept"
+
+set start_slews [dict create]
+foreach row [limit_violators max_slew] {
+  dict set start_slews [lindex $row 0] [lindex $row 1]
+}
+set func_before [mode_figures]
+set hold_floor(func) [expr {min($hold_margin, [lindex $func_before 1] - 0.1)}]
+vt_swap_log "func before: setup SS [format %.1f [lindex $func_before 0]], hold FF [format %.1f [lindex $func_before 1]]"
+
+set original [dict create]
+set reverted [dict create]
+set batch_cells [dict create]
+run_batches func $candidates
+set func_untimed {}
+foreach inst $candidates {
+  if {![dict exists $original [$inst getName]] && ![dict exists $reverted [$inst getName]] && [cell_slack $inst max] > 1e29} {
+    lappend func_untimed $inst
+  }
+}
+
+# Shift mode times the new scan links
+unset ::port_budget_corner
+unset_case_analysis [get_ports scan_en]
+read_sdc constraints/scan_shift.sdc
+set shift_before [mode_figures]
+set hold_floor(shift) [expr {min($hold_margin, [lindex $shift_before 1] - 0.1)}]
+settle shift
+run_batches shift $func_untimed
+set shift_after [mode_figures]
+
+set ::port_budget_corner FF
+read_sdc constraints/func.sdc
+settle func
+set func_after [mode_figures]
+
+# REPORT
+set reverted_by_reason [dict create]
+dict for {name reason} $reverted {
+  dict incr reverted_by_reason $reason
+}
+set report [open $report_dir/eco_vt.rpt w]
+puts $report "Threshold plan of the new cells of $out_dir/eco_route.odb"
+puts $report [format "floors: setup >= %.1f ps at SS, hold >= %.1f ps (func) and %.1f ps (shift) at FF" \
+  $setup_floor $hold_floor(func) $hold_floor(shift)]
+puts $report ""
+puts $report [format "%-28s %10s %10s" figure before after]
+foreach {label index} {"setup SS, func (ps)" 0 "hold FF, func (ps)" 1 "hold SS, func (ps)" 2 "setup FF, func (ps)" 3} {
+  puts $report [format "%-28s %10.1f %10.1f" $label [lindex $func_before $index] [lindex $func_after $index]]
+}
+foreach {label index} {"setup SS, shift (ps)" 0 "hold FF, shift (ps)" 1} {
+  puts $report [format "%-28s %10.1f %10.1f" $label [lindex $shift_before $index] [lindex $shift_after $index]]
+}
+puts $report ""
+puts $report "new LVT logic cells: [llength $candidates], swapped to RVT: [dict size $original]"
+foreach reason [lsort [dict keys $reverted_by_reason]] {
+  puts $report [format "  %6d  swapped and taken back: %s" [dict get $reverted_by_reason $reason] $reason]
+}
+dict for {reason count} $kept {
+  puts $report [format "  %6d  kept LVT: %s" $count $reason]
+}
+close $report
+vt_swap_log "report written to $report_dir/eco_vt.rpt"
+
+file delete $out_dir/eco_route_SS.spef $out_dir/eco_route_FF.spef
+set_max_transition 320 [current_design]
+write_final_views
+vt_swap_log "done"

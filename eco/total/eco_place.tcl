@@ -1,0 +1,667 @@
+source flow/backend.tcl
+
+set start_dir $::env(START_DIR)
+set started [clock seconds]
+set eco_dir $out_dir/eco
+file mkdir $eco_dir
+
+proc eco_log {message} {
+  global started
+  puts [format "eco: %4d s  %s" [expr {[clock seconds] - $started}] $message]
+  flush stdout
+}
+
+# START DATABASE
+read_db $start_dir/final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+read_corners
+source $rc_tcl
+set_fast_wire_rc
+set_clock_wire_rc
+set_dont_use $dont_use
+set ::clock_tree_built 1
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $start_dir/final_$corner.spef
+}
+read_port_constraints
+eco_log "[summary_line start]"
+
+set start_insts [dict create]
+set by_name [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set start_insts $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  dict set by_name [string map {\\ {}} $name] $inst
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
+
+# The patch names cells as the netlist does, and the database escapes brackets
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_start_inst {name} {
+  global by_name
+  if {![dict exists $by_name $name]} {
+    error "eco: no instance $name in the start database"
+  }
+  return [dict get $by_name $name]
+}
+
+# A port's net is followed through its buffers to the net that its loads share
+proc port_net {port} {
+  global block
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port"
+  }
+  set net [$bterm getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+  }
+  return $net
+}
+
+# PATCH
+# Lists of cells, new registers and changed registers, with each pin as {pin kind value}
+set patch_cells {}
+set patch_flops {}
+set patch_changed {}
+source $::env(PATCH)
+set new_nets [dict create]
+proc patch_net {kind value} {
+  global block new_nets
+  switch $kind {
+    new {
+      set name [db_name $value]
+      if {![dict exists $new_nets $name]} {
+        if {[$block findNet $name] ne "NULL"} {
+          error "eco: net $name exists in the start database"
+        }
+        dict set new_nets $name [odb::dbNet_create $block $name]
+      }
+      return [dict get $new_nets $name]
+    }
+    port {
+      return [port_net $value]
+    }
+    driver {
+      lassign $value name pin
+      set iterm [[find_start_inst $name] findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        error "eco: $name/$pin drives no net in the start database"
+      }
+      return [$iterm getNet]
+    }
+  }
+  error "eco: unknown net kind $kind"
+}
+
+proc connect_pins {inst pins} {
+  foreach row $pins {
+    lassign $row pin kind value
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: [$inst getName] has no pin $pin"
+    }
+    $iterm connect [patch_net $kind $value]
+  }
+}
+
+proc create_cell {name master_name} {
+  global block db
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: instance $name exists in the start database"
+  }
+  return [odb::dbInst_create $block $master $name]
+}
+
+# Cones
+set groups [dict create]
+foreach row $patch_cells {
+  lassign $row name master group pins
+  set inst [create_cell [db_name $name] $master]
+  connect_pins $inst $pins
+  dict set groups [$inst getName] $group
+}
+
+# New registers become the scan flop of their drive and Vt, as at the scan stage
+set new_flops {}
+set flop_gate [dict create]
+foreach row $patch_flops {
+  lassign $row name master group pins gate
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
+    error "eco: new register $name is a $master"
+  }
+  set inst [create_cell [db_name $name] SDFHx${drive}_ASAP7_75t_$vt]
+  connect_pins $inst $pins
+  lappend new_flops $inst
+  dict set flop_gate [$inst getName] [find_start_inst $gate]
+  dict set groups [$inst getName] $group
+}
+
+# Changed registers keep their cell and place and take their new D
+set swept_from {}
+set lost_pins [dict create]
+foreach row $patch_changed {
+  lassign $row name pins
+  set iterm [[find_start_inst $name] findITerm D]
+  lappend swept_from [$iterm getNet]
+  dict set lost_pins [[$iterm getNet] getName] 1
+  $iterm disconnect
+  connect_pins [find_start_inst $name] $pins
+}
+eco_log "[llength $patch_cells] cone cells, [llength $new_flops] new registers,\
+[llength $patch_changed] changed registers, [dict size $new_nets] new nets"
+
+# SWEEP
+# Gates whose outputs then drive nothing go, back through their fan-in
+proc net_loaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The queue holds names, since a net may be queued twice and destroyed in between
+set removed {}
+set queue [lmap net $swept_from {$net getName}]
+while {[llength $queue]} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [net_loaded $net]} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set master [$driver getMaster]
+  if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|DECAP|FILLER)} [$master getName]]} continue
+  set dead 1
+  set inputs {}
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $other
+      if {[net_loaded $other]} {
+        set dead 0
+      }
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs [$other getName]
+    }
+  }
+  if {!$dead} continue
+  lappend removed [list [$driver getName] [$master getName]]
+  foreach other $inputs {
+    dict set lost_pins $other 1
+  }
+  odb::dbInst_destroy $driver
+  foreach output $outputs {
+    odb::dbNet_destroy $output
+  }
+  lappend queue {*}$inputs
+}
+eco_log "[llength $removed] cells swept"
+
+# PLACEMENT
+# Each new cell starts at the mean place of what it connects to, with the start's cells fixed, by
+# repeated averaging. Nets with many pins (resets, enables) would pull every cell to the middle, so
+# they count only through their driver.
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+set is_new [dict create]
+foreach inst $new_insts {
+  dict set is_new [$inst getName] 1
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set position [dict create]
+set fixed_pull [dict create]
+set neighbours [dict create]
+foreach inst $new_insts {
+  set name [$inst getName]
+  set fixed {}
+  set movable {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set pins [$net getITerms]
+    set many [expr {[llength $pins] > 16}]
+    foreach other $pins {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      if {$many && ![$other isOutputSignal]} continue
+      if {[dict exists $is_new [$other_inst getName]]} {
+        lappend movable [$other_inst getName]
+      } else {
+        lappend fixed [inst_center $other_inst]
+      }
+    }
+  }
+  dict set fixed_pull $name $fixed
+  dict set neighbours $name $movable
+}
+
+# Start at the fixed neighbours' mean, else at the unit's gate or the core's middle
+set core [$block getCoreArea]
+set middle [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]]
+foreach inst $new_insts {
+  set name [$inst getName]
+  set fixed [dict get $fixed_pull $name]
+  if {[llength $fixed]} {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $fixed {lindex $point 0}]] / [llength $fixed]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $fixed {lindex $point 1}]] / [llength $fixed]}]
+    dict set position $name [list $x $y]
+  } else {
+    dict set position $name $middle
+  }
+}
+for {set round 0} {$round < 60} {incr round} {
+  set next [dict create]
+  foreach inst $new_insts {
+    set name [$inst getName]
+    set points [dict get $fixed_pull $name]
+    foreach other [dict get $neighbours $name] {
+      lappend points [dict get $position $other]
+    }
+    if {![llength $points]} {
+      dict set next $name [dict get $position $name]
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    dict set next $name [list $x $y]
+  }
+  set position $next
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst $new_insts {
+  lassign [dict get $position [$inst getName]] x y
+  set width [[$inst getMaster] getWidth]
+  set x [expr {int(($x - $width / 2.0) / $site_width) * $site_width}]
+  set y [expr {int($y / $row_height) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Fill goes only where the new cells land: every filler and decap within a few microns of one.
+# The boxes are binned on a coarse grid, since there are about 100,000 fill cells.
+set window [expr {int(3.0 * $dbu)}]
+set bin_size [expr {10 * $dbu}]
+set fill_removed {}
+proc remove_fill_near {insts} {
+  global block window bin_size fill_removed
+  set bins [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    lassign $area x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+      for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+        dict lappend bins $bx,$by $area
+      }
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    set key [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]
+    if {![dict exists $bins $key]} continue
+    foreach area [dict get $bins $key] {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend fill_removed [list [$inst getName] [$master getName]]
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+remove_fill_near $new_insts
+eco_log "[llength $fill_removed] fill cells taken out around the new cells"
+
+# Every start cell is locked, so that only new cells move
+proc lock_start {lock} {
+  global block start_insts
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_insts $name]} continue
+    if {$lock} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      $inst setPlacementStatus [lindex [dict get $start_insts $name] 3]
+    }
+  }
+}
+lock_start 1
+detailed_placement -max_displacement {200 40}
+lock_start 0
+check_placement -verbose
+eco_log "new cells legalized"
+
+# CLOCKS
+# A new register joins the nearest leaf of its unit's clock gate, and no leaf takes more than
+# twice its sinks or 20, whichever is more, so that no clock buffer is added.
+proc clock_leaves {gate} {
+  set leaves {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_center {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [inst_center [$iterm getInst]]
+    }
+  }
+  error "eco: clock net [$net getName] has no driver"
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set leaf_load [dict create]
+set leaf_limit [dict create]
+foreach inst $new_flops {
+  set gate [dict get $flop_gate [$inst getName]]
+  set here [inst_center $inst]
+  set best ""
+  foreach leaf [clock_leaves $gate] {
+    lassign $leaf net sinks
+    set key [$net getName]
+    if {![dict exists $leaf_load $key]} {
+      dict set leaf_load $key $sinks
+      dict set leaf_limit $key [expr {max(2 * $sinks, 20)}]
+    }
+    if {[dict get $leaf_load $key] >= [dict get $leaf_limit $key]} continue
+    set gap [distance $here [net_driver_center $net]]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $net]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf of [[dict get $flop_gate [$inst getName]] getName] can take [$inst getName]"
+  }
+  set net [lindex $best 1]
+  [$inst findITerm CLK] connect $net
+  dict incr leaf_load [$net getName]
+}
+eco_log "new registers on [dict size $leaf_load] leaves of their gates"
+
+# SCAN
+# SE joins the scan enable net of the nearest start register. The new registers of a unit go into
+# one link of a chain through that unit, ordered from its start by nearest neighbour, so that the
+# chain keeps its clock and its ends.
+set start_flops {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend start_flops $inst
+  }
+}
+proc nearest_flop {here candidates} {
+  set best ""
+  foreach inst $candidates {
+    set gap [distance $here [inst_center $inst]]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $inst]
+    }
+  }
+  return [lindex $best 1]
+}
+# No scan enable net takes more than six new loads, since its buffer was sized for its own.
+set enable_added [dict create]
+foreach inst $new_flops {
+  set here [inst_center $inst]
+  set ranked [lsort -real -index 0 [lmap flop $start_flops {list [distance $here [inst_center $flop]] $flop}]]
+  foreach row $ranked {
+    set net [[[lindex $row 1] findITerm SE] getNet]
+    if {![dict exists $enable_added [$net getName]] || [dict get $enable_added [$net getName]] < 6} {
+      [$inst findITerm SE] connect $net
+      dict incr enable_added [$net getName]
+      break
+    }
+  }
+}
+eco_log "new registers on [dict size $enable_added] scan enable nets"
+
+# Links whose next register takes SI straight from the QN net
+set link_after [dict create]
+foreach inst $start_flops {
+  set si_net [[$inst findITerm SI] getNet]
+  foreach iterm [$si_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      dict set link_after [[$iterm getInst] getName] $inst
+    }
+  }
+}
+
+set unit_flops [dict create]
+foreach inst $new_flops {
+  regexp {^(.*)/[^/]+$} [$inst getName] -> unit
+  dict lappend unit_flops $unit $inst
+}
+set chain_links {}
+dict for {unit members} $unit_flops {
+  set centre [list [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [inst_center $inst] 0}]] / [llength $members]}] \
+    [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [inst_center $inst] 1}]] / [llength $members]}]]
+  set candidates {}
+  foreach inst $start_flops {
+    if {[string first "$unit/" [$inst getName]] == 0 && [dict exists $link_after [$inst getName]]} {
+      lappend candidates $inst
+    }
+  }
+  if {![llength $candidates]} {
+    error "eco: no chain link starts in $unit"
+  }
+  set head [nearest_flop $centre $candidates]
+  set tail [dict get $link_after [$head getName]]
+  set order {}
+  set left $members
+  set here [inst_center $head]
+  while {[llength $left]} {
+    set next [nearest_flop $here $left]
+    lappend order $next
+    set left [lsearch -all -inline -not -exact $left $next]
+    set here [inst_center $next]
+  }
+  set previous $head
+  foreach inst $order {
+    [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+    set previous $inst
+  }
+  set si [$tail findITerm SI]
+  dict set lost_pins [[$si getNet] getName] 1
+  $si disconnect
+  $si connect [[$previous findITerm QN] getNet]
+  lappend chain_links [list $unit [$head getName] [$tail getName] [llength $order]]
+  eco_log "chain link [$head getName] -> [$tail getName] takes [llength $order] registers of $unit"
+}
+
+# REPAIR
+# Only new cells may change. Start cells are untouchable, and so are the start's nets, except those
+# that gained data loads, which may take buffers against slew and setup. Clock leaves and scan
+# enable nets keep their buffers. Hold repair touches new nets
+# alone, since the start's paths have their own margins and some lie under the repair margin.
+set boundary_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[dict exists $is_new [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] ni {CLK SE}} {
+      lappend boundary_nets $net
+      break
+    }
+  }
+}
+proc hold_start {nets insts} {
+  global block start_insts start_nets
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_insts [$inst getName]]} {
+      $inst setDoNotTouch $insts
+    }
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]]} {
+      $net setDoNotTouch $nets
+    }
+  }
+}
+hold_start 1 1
+foreach net $boundary_nets {
+  $net setDoNotTouch 0
+}
+eco_log "[llength $boundary_nets] start nets gained loads"
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $start_dir/final_$corner.spef
+}
+eco_log "[summary_line patched]"
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+foreach net $boundary_nets {
+  $net setDoNotTouch 1
+}
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 12 -verbose
+hold_start 0 0
+
+set repair_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_insts [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
+    lappend repair_insts $inst
+  }
+}
+eco_log "[llength $repair_insts] repair cells, [remove_fill_near $repair_insts] more fill cells taken out"
+lock_start 1
+detailed_placement -max_displacement {200 40}
+lock_start 0
+check_placement -verbose
+eco_log "[summary_line repaired]"
+
+# RECORD
+set file [open $eco_dir/new_cells.tsv w]
+puts $file "instance\tmaster\tgroup"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_insts $name]} continue
+  set group [expr {[dict exists $groups $name] ? [dict get $groups $name] : "repair"}]
+  puts $file "$name\t[[$inst getMaster] getName]\t$group"
+}
+close $file
+set file [open $eco_dir/new_nets.tsv w]
+puts $file "net\tgroup"
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]]} continue
+  set group repair
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $groups [[$iterm getInst] getName]]} {
+      set group [dict get $groups [[$iterm getInst] getName]]
+    }
+  }
+  puts $file "[$net getName]\t$group"
+}
+close $file
+# Nets to route again: new ones, and start nets that gained or lost pins
+set file [open $eco_dir/touched_nets.tsv w]
+puts $file "net\treason"
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $start_nets $name]} {
+    puts $file "$name\tnew"
+    continue
+  }
+  set gained 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_insts [[$iterm getInst] getName]]} {
+      set gained 1
+      break
+    }
+  }
+  if {$gained} {
+    puts $file "$name\tgained pins"
+  } elseif {[dict exists $lost_pins $name]} {
+    puts $file "$name\tlost pins"
+  }
+}
+close $file
+set file [open $eco_dir/removed_cells.tsv w]
+puts $file "instance\tmaster\treason"
+foreach row $removed {
+  puts $file "[lindex $row 0]\t[lindex $row 1]\tswept"
+}
+foreach row $fill_removed {
+  puts $file "[lindex $row 0]\t[lindex $row 1]\tfill"
+}
+close $file
+set file [open $eco_dir/chain_links.tsv w]
+puts $file "unit\tafter\tbefore\tregisters"
+foreach link $chain_links {
+  puts $file [join $link \t]
+}
+close $file
+
+write_db $out_dir/eco_place.odb
+eco_log "written $out_dir/eco_place.odb"

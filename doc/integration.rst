@@ -37,7 +37,7 @@ Views
      - ``hampi_cpd_func_SS.sdc`` and so on
      - ``flow/handoff_sdc.tcl``, from the block's SDC with every budget resolved to a number
 
-The read-back holds the views to the specification and the netlist: the outline, every pin's side, layer and place (the scan pins in chain order), the obstructions over the whole outline on M1 to M7 with nothing on M8 or M9, the supply pins, the Liberty clocks, arcs, area and supply pins, the port coverage of the constraints, and every port's setup and hold slack through each Liberty view against flat timing with the same constraints. Each view lies within 0.002 ps of flat timing on every port (runs views-2 and vt-swap-1).
+The read-back holds the views to the specification and the netlist: the outline, every pin's side, layer and place (the scan pins in chain order), the obstructions over the whole outline on M1 to M7 with nothing on M8 or M9, the supply pins, the Liberty clocks, arcs, area and supply pins, the port coverage of the constraints, and every port's setup and hold slack through each Liberty view against flat timing with the same constraints. Each view lies within 0.002 ps of flat timing on every port (runs views-2 and vt-swap-1). The read-back does not route a top over the abstract. A trial top route over the abstract of release 1.0.1 was run once, outside the repository, and is not a committed check (run views-2, Not checked).
 
 Notes on the views:
 

@@ -455,3 +455,18 @@ These cells stay LVT:
 - taps, decap and filler, which have no timing, and the macros, which have no threshold flavour.
 
 Release 1.1 must keep setup of at least +20 ps at SS and hold of at least +10 ps at FF, inputs included, in both modes, and power at TT no higher than release 1.0.1. Its standard-cell leakage at SS and 100 C must be at most half that of release 1.0.1, measured by ``checks/leakage.tcl`` on both databases in the same run.
+
+Functional ECO
+==============
+
+Release 1.2 adds TOTAL_h, the sum of the bin sums of each hypothesis at the end of pass 1, so that software can form the peak-to-average ratio of the bins, which does not depend on the received level. The release sources stay as frozen, so that ``make`` still rebuilds releases 1.0.1 and 1.1. The RTL, model, case generator, cases, testbench and the text of this specification and of the interface description for 1.2 are patches in ``eco/total``, which ``make eco-src`` applies to a copy in ``build/hampi_cpd_total/src``. The patched specification gives the total's arithmetic, width and saturation (Total), and the patched interface description gives its register and rules.
+
+The change is made on the routed database of release 1.1, as a script in stages (``make eco-total``):
+
+#. The unchanged synthesis script synthesizes the patched copy.
+#. ``eco/total/cones.py`` takes the fan-in cones of the new registers (the totals and their copies on ``aclk``) and of the changed ones (the read data flops) from that netlist. A cone stops at registers, macros and ports, and at the gates of units whose netlist the patch leaves as it was, which the database holds under the same names. It is tied to the database's nets by those names.
+#. ``eco/total/eco_place.tcl`` copies the cones in, reconnects the read data flops and removes the gates that then drive nothing. New registers become scan flops on their unit's clock gate, on existing leaves of its tree, and are stitched into one link of a chain of their own clock next to them. New cells are placed west of the bin-sum banks, beside the register unit, at the mean place of what they connect to, and legalized with every start cell locked, so that only new cells move. Setup, slew and hold are repaired on new cells and on the start's nets that gained loads, never on a start cell.
+#. ``eco/total/eco_route.tcl`` routes the nets whose pins changed, and the untouched nets whose wiring lies over a new cell, which the router must open to reach the new pins. Every other net loses its guides, which keeps its wires as they are.
+#. ``eco/total/eco_finish.tcl`` swaps the new cells to RVT by the rules of the threshold plan and writes the final views.
+
+The ECO has its own sign-off configuration, whose ``[frozen]`` table names the database of release 1.1 and keeps ports, pins, pin order, outline, placement and clock tree, with only the removed gates and the added registers excepted. Release 1.2 must keep the timing targets of release 1.1 (setup +20 ps at SS, hold +10 ps at FF with inputs, clock insertion at most 350 ps and skew at most 80 ps) and standard-cell leakage at SS at most half that of release 1.0.1. The search time does not change.

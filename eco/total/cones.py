@@ -83,6 +83,8 @@ def main():
     parser.add_argument("--changed", action="append", default=[], help="regular expression of changed registers")
     parser.add_argument("--flow-made", action="append", default=[],
                         help="regular expression of start registers that the flow made, such as cloned clock gates")
+    parser.add_argument("--start-netlist", help="the start's synthesised netlist, flattened as Yosys JSON: gates of "
+                        "units whose netlist is unchanged are taken from the database by name")
     parser.add_argument("--prefix", default="eco_", help="prefix of new combinational cells and nets")
     args = parser.parse_args()
 
@@ -112,7 +114,27 @@ def main():
         if not cells[name]["type"].startswith("DFF"):
             fail(f"new register {name} is a {cells[name]['type']}, not a plain flop")
 
-    # Cones, back from each D pin to registers, macros and ports
+    # Units whose gates are the start's: the same cells, masters and nets in both netlists
+    unchanged = set()
+    if args.start_netlist:
+        start_cells, _, _, _, start_names = load_netlist(args.start_netlist, args.top)
+
+        def signatures(netlist_cells, netlist_names):
+            units = {}
+            for name, cell in netlist_cells.items():
+                unit = name.split("/", 1)[0] if "/" in name else ""
+                pins = tuple(sorted((pin, tuple(netlist_names.get(bit, str(bit)) for bit in bits))
+                                    for pin, bits in cell["connections"].items()))
+                units.setdefault(unit, set()).add((name, cell["type"], pins))
+            return units
+
+        old_units = signatures(start_cells, start_names)
+        new_units = signatures(cells, names)
+        unchanged = {unit for unit in new_units if unit and old_units.get(unit) == new_units[unit]}
+        changed_units = sorted(unit for unit in new_units if unit and unit not in unchanged)
+        print(f"cones: {len(unchanged)} units unchanged, changed: {', '.join(changed_units)}")
+
+    # Cones, back from each D pin to registers, macros, ports and the gates of unchanged units
     cone = {}
     boundary = {}
     for target in new + changed:
@@ -129,6 +151,9 @@ def main():
             if bit not in drivers:
                 fail(f"net {names.get(bit, bit)} has no driver")
             cell_name, pin = drivers[bit]
+            if cell_name.split("/", 1)[0] in unchanged and cell_name in start and "/" in cell_name:
+                boundary[bit] = {"driver": [cell_name, pin]}
+                continue
             if cell_name in sequential:
                 if cell_name not in start and cell_name not in new:
                     fail(f"cone reaches {cell_name}, which is neither new nor in the start")

@@ -12,7 +12,7 @@ RELEASE := $(TOTAL_BUILD)
 SOURCES_total_synth = $(TOTAL_RTL) flow/synth.tcl flow/platform.tcl constraints/func.sdc
 SOURCES_total_cones := eco/total/cones.py eco/total/flatten.tcl eco/total/start_cells.tcl flow/platform.tcl
 SOURCES_total_place := eco/total/eco_place.tcl $(BACKEND_COMMON)
-SOURCES_total_route := eco/total/eco_route.tcl $(BACKEND_COMMON)
+SOURCES_total_route := eco/total/eco_route.tcl eco/total/open_nets.py $(BACKEND_COMMON)
 SOURCES_total_finish := eco/total/eco_finish.tcl flow/vt_swap.tcl $(BACKEND_COMMON)
 
 .PHONY: eco-total eco-src
@@ -30,13 +30,18 @@ $(TOTAL_BUILD)/1_synth.v: $(STAMPS)/total_synth.sha
 	N_HYP=$(N_HYP) OUT_DIR=$(TOTAL_BUILD) RTL_FILES="$(TOTAL_RTL)" \
 	  yosys -q -l $(TOTAL_BUILD)/logs/1_synth.log -c flow/synth.tcl
 
-# Cones of the totals, their copies on aclk and the read data flops
-$(TOTAL_BUILD)/patch.tcl: $(TOTAL_BUILD)/1_synth.v $(VT_BUILD)/final.odb $(STAMPS)/total_cones.sha
+# Cones of the totals, their copies on aclk and the read data flops. They stop at registers, macros,
+# ports and the gates of units whose netlist the patch leaves as it was, which the database holds
+# under their synthesis names.
+$(TOTAL_BUILD)/patch.tcl: $(TOTAL_BUILD)/1_synth.v $(BUILD)/1_synth.v $(VT_BUILD)/final.odb $(STAMPS)/total_cones.sha
 	NETLIST=$(TOTAL_BUILD)/1_synth.v JSON=$(TOTAL_BUILD)/1_synth_flat.json yosys -q -c eco/total/flatten.tcl
+	NETLIST=$(BUILD)/1_synth.v JSON=$(TOTAL_BUILD)/start_synth_flat.json yosys -q -c eco/total/flatten.tcl
 	ODB=$(VT_BUILD)/final.odb OUT=$(TOTAL_BUILD)/start_cells.tsv openroad -no_init -exit \
 	  -log $(TOTAL_BUILD)/logs/start_cells.log eco/total/start_cells.tcl
 	python3 eco/total/cones.py $(TOTAL_BUILD)/1_synth_flat.json $(TOTAL_BUILD)/start_cells.tsv $@ \
-	  --changed 'u_regs/axi_rdata\[\d+\]\$$.*' --flow-made 'clone_.*' | tee $(TOTAL_BUILD)/logs/cones.log
+	  --changed 'u_regs/axi_rdata\[\d+\]\$$.*' --flow-made 'clone_.*' --start-netlist $(TOTAL_BUILD)/start_synth_flat.json \
+	  > $(TOTAL_BUILD)/logs/cones.log || { cat $(TOTAL_BUILD)/logs/cones.log; rm -f $@; exit 1; }
+	cat $(TOTAL_BUILD)/logs/cones.log
 
 $(TOTAL_BUILD)/eco_place.odb: $(TOTAL_BUILD)/patch.tcl $(STAMPS)/total_place.sha
 	START_DIR=$(VT_BUILD) OUT_DIR=$(TOTAL_BUILD) PATCH=$(TOTAL_BUILD)/patch.tcl openroad -no_init -exit \

@@ -277,6 +277,17 @@ foreach inst $new_insts {
   dict set neighbours $name $movable
 }
 
+# The peak units sit in the channel between the first pair of bin-sum banks, which has no room for
+# the totals' adders. Every new cell therefore goes west of the banks, beside the register unit,
+# so that each cone stays in one piece and only its inputs cross the bank.
+set bank_west 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+    set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
+  }
+}
+set west_limit [expr {$bank_west - 4.0 * $dbu}]
+
 # Start at the fixed neighbours' mean, else at the unit's gate or the core's middle
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]]
@@ -305,7 +316,7 @@ for {set round 0} {$round < 60} {incr round} {
     }
     set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    dict set next $name [list $x $y]
+    dict set next $name [list [expr {min($x, $west_limit)}] $y]
   }
   set position $next
 }
@@ -471,14 +482,15 @@ proc nearest_flop {here candidates} {
   }
   return [lindex $best 1]
 }
-# No scan enable net takes more than six new loads, since its buffer was sized for its own.
+# No scan enable net takes more than three new loads, since its buffer was sized for its own and
+# six broke the slew limit at SS.
 set enable_added [dict create]
 foreach inst $new_flops {
   set here [inst_center $inst]
   set ranked [lsort -real -index 0 [lmap flop $start_flops {list [distance $here [inst_center $flop]] $flop}]]
   foreach row $ranked {
     set net [[[lindex $row 1] findITerm SE] getNet]
-    if {![dict exists $enable_added [$net getName]] || [dict get $enable_added [$net getName]] < 6} {
+    if {![dict exists $enable_added [$net getName]] || [dict get $enable_added [$net getName]] < 3} {
       [$inst findITerm SE] connect $net
       dict incr enable_added [$net getName]
       break
@@ -544,7 +556,8 @@ dict for {unit members} $unit_flops {
 # Only new cells may change. Start cells are untouchable, and so are the start's nets, except those
 # that gained data loads, which may take buffers against slew and setup. Clock leaves and scan
 # enable nets keep their buffers. Hold repair touches new nets
-# alone, since the start's paths have their own margins and some lie under the repair margin.
+# alone, since the start's paths have their own margins and some lie under the repair margin. SLVT
+# stays out, as in the threshold plan of release 1.1.
 set boundary_nets {}
 foreach net [$block getNets] {
   if {![dict exists $start_nets [$net getName]]} continue
@@ -578,12 +591,19 @@ foreach corner {SS FF} {
   read_spef -corner $corner $start_dir/final_$corner.spef
 }
 eco_log "[summary_line patched]"
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 foreach net $boundary_nets {
   $net setDoNotTouch 1
 }
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+# The scan links' ends may take hold buffers: ahead of the tail register's SI, and on the head
+# register's QN net for the first new register
+foreach link $chain_links {
+  lassign $link unit head tail
+  [[[$block findInst $head] findITerm QN] getNet] setDoNotTouch 0
+  [$block findInst $tail] setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 12 -verbose
 hold_start 0 0
 

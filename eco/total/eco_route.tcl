@@ -13,28 +13,54 @@ read_db $out_dir/eco_place.odb
 set block [ord::get_db_block]
 
 # ROUTES TO REDO
-set touched {}
+set touched [dict create]
 set file [open $eco_dir/touched_nets.tsv]
 gets $file
 while {[gets $file line] >= 0} {
-  lassign [split $line \t] name reason
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  set name [lindex [split $line \t] 0]
+  if {[$block findNet $name] eq "NULL"} {
     error "eco route: no net $name"
   }
-  lappend touched $net
+  dict set touched $name 1
 }
 close $file
 
+# Nets over new cells are opened too (eco/total/open_nets.py), since new cells sit where fill was
+# and the router can neither reach their pins nor clear their M2 shapes past another net's wires.
+set file [open $eco_dir/new_cell_boxes.tsv w]
+set list [open $eco_dir/new_cells.tsv]
+gets $list
+while {[gets $list line] >= 0} {
+  set inst [$block findInst [lindex [split $line \t] 0]]
+  set box [$inst getBBox]
+  puts $file "[$inst getName]\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+}
+close $list
+close $file
+write_def $out_dir/eco_place.def
+exec python3 eco/total/open_nets.py $out_dir/eco_place.def $eco_dir/new_cell_boxes.tsv \
+  $eco_dir/touched_nets.tsv $eco_dir/opened_nets.tsv >@ stdout
+set opened [dict create]
+set file [open $eco_dir/opened_nets.tsv]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] name cell
+  dict set touched $name 1
+  dict set opened $name $cell
+}
+close $file
+file delete $out_dir/eco_place.def
+
 # GLOBAL ROUTE
-# The start's guides give the other nets' usage. Each touched net is reconnected pin by pin after
-# the incremental start, which marks it for the router, and loses its wires.
+# The start's guides give the other nets' usage. Each touched net loses its wires and is
+# reconnected pin by pin after the incremental start, which marks it for the router.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
 global_route -start_incremental
-foreach net $touched {
+dict for {name _} $touched {
+  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -44,9 +70,21 @@ foreach net $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-eco_log "[llength $touched] nets routed globally"
+eco_log "[dict size $touched] nets routed globally"
 
 # DETAILED ROUTE
+# The router routes every net that has guides, so the other nets lose theirs and keep their wires.
+# Each untouched net's wire is fingerprinted to show that it stayed.
+set held [dict create]
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+  $net clearGuides
+  if {[$net getWire] ne "NULL"} {
+    dict set held [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
+  }
+}
+eco_log "[dict size $held] routed nets hold their wires"
+
 set_thread_count $::env(ROUTE_THREADS)
 filler_placement $fill_cells
 check_placement -verbose
@@ -60,4 +98,26 @@ if {$violations} {
   error "eco route: $violations violations left, see $report_dir/eco_drc.rpt"
 }
 set_thread_count 4
+
+# Nets rerouted: the touched ones, and any other whose wire changed
+set file [open $eco_dir/rerouted_nets.tsv w]
+puts $file "net\treason"
+dict for {name _} $touched {
+  if {[dict exists $opened $name]} {
+    puts $file "$name\topened: its wiring lay over new cell [dict get $opened $name]"
+  } else {
+    puts $file "$name\tpins changed"
+  }
+}
+set moved 0
+dict for {name fingerprint} $held {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" || [list [[$net getWire] length] [[$net getWire] count]] ne $fingerprint} {
+    puts $file "$name\topened by the router"
+    incr moved
+  }
+}
+close $file
+eco_log "[expr {[dict size $touched] - [dict size $opened]}] touched and [dict size $opened] opened nets routed,\
+$moved other nets changed by the router"
 write_db $out_dir/eco_route.odb

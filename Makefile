@@ -152,10 +152,10 @@ own-checks: $(RELEASE)/final.odb
 	checks/reset_x.sh $(TOTAL_SRC) build/checks/reset_x_total || status=1; \
 	START_ODB=$(BUILD)/final.odb ECO_ODB=$(RELEASE)/final.odb \
 	  openroad -no_init -exit -log $(RELEASE)/logs/check_leakage.log checks/leakage.tcl || status=1; \
-	ODB=$(RELEASE)/final.odb NEW_CELLS=$(RELEASE)/eco/new_cells.tsv NEW_NETS=$(RELEASE)/eco/new_nets.tsv \
+	ODB=$(RELEASE)/final.odb NEW_CELLS=$(RELEASE)/eco/final_new_cells.tsv NEW_NETS=$(RELEASE)/eco/final_new_nets.tsv \
 	  OUT=$(RELEASE)/reports/eco_placement openroad -no_init -exit -log $(RELEASE)/logs/check_eco_placement.log \
 	  checks/eco_placement.tcl || status=1; \
-	python3 checks/eco_power.py build/signoff/hampi_cpd_total/power/instances.tsv $(RELEASE)/eco/new_cells.tsv \
+	python3 checks/eco_power.py build/signoff/hampi_cpd_total/power/instances.tsv $(RELEASE)/eco/final_new_cells.tsv \
 	  > $(RELEASE)/logs/check_eco_power.log 2>&1 || status=1; \
 	cat $(RELEASE)/logs/check_eco_power.log; \
 	exit $$status

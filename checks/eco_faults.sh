@@ -32,7 +32,7 @@ expect() {
 }
 
 [ -n "$report" ] || { echo "eco_faults: FAIL: give the power report (instances.tsv of a sign-off run) as second argument"; exit 1; }
-for file in "$build/final.odb" "$build/final_SS.spef" "$build/eco/new_cells.tsv" "$build/eco/new_nets.tsv" "$report"; do
+for file in "$build/final.odb" "$build/final_SS.spef" "$build/eco/final_new_cells.tsv" "$build/eco/final_new_nets.tsv" "$report"; do
   [ -f "$file" ] || { echo "eco_faults: FAIL: missing $file"; exit 1; }
 done
 mkdir -p "$out"
@@ -44,16 +44,16 @@ expect clock_tree "clock_tree: FAIL: SS: clock gate u_regs/u_absent_gate.u_icg i
   openroad -no_init -exit "$root/checks/clock_tree.tcl"
 
 # POWER: one more new cell, which the power report does not list
-cp "$build/eco/new_cells.tsv" "$out/power_cells.tsv"
+cp "$build/eco/final_new_cells.tsv" "$out/power_cells.tsv"
 printf '%s\t%s\t%s\n' 'g_hypothesis\[0\].u_peak/absent_total_cell' INVx1_ASAP7_75t_R total_0 >>"$out/power_cells.tsv"
 expect eco_power "new cells are not in $report: g_hypothesis\\[0\\].u_peak/absent_total_cell" \
   python3 "$root/checks/eco_power.py" "$report" "$out/power_cells.tsv"
 
 # PLACEMENT: one more new cell, which the database does not hold
-cp "$build/eco/new_cells.tsv" "$out/placement_cells.tsv"
+cp "$build/eco/final_new_cells.tsv" "$out/placement_cells.tsv"
 printf '%s\t%s\t%s\n' 'u_regs/absent_read_cell' AO22x1_ASAP7_75t_R read_data >>"$out/placement_cells.tsv"
 expect eco_placement "eco_placement: FAIL: new cell u_regs/absent_read_cell is not in the database" \
-  env ODB="$build/final.odb" NEW_CELLS="$out/placement_cells.tsv" NEW_NETS="$build/eco/new_nets.tsv" \
+  env ODB="$build/final.odb" NEW_CELLS="$out/placement_cells.tsv" NEW_NETS="$build/eco/final_new_nets.tsv" \
   OUT="$out/placement" openroad -no_init -exit "$root/checks/eco_placement.tcl"
 
 if [ "$status" -ne 0 ]; then

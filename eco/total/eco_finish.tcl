@@ -53,8 +53,8 @@ foreach inst [$block getInsts] {
 set candidates {}
 set kept [dict create]
 set file [open $eco_dir/new_cells.tsv]
-gets $file
 while {[gets $file line] >= 0} {
+  if {[string match "instance\t*" $line]} continue
   lassign [split $line \t] name master group
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -107,6 +107,29 @@ set shift_after [mode_figures]
 set ::port_budget_corner FF
 read_sdc constraints/func.sdc
 settle func
+
+# START CELLS ON SLOW PATHS
+# Rerouting the nets that lay over new cells slowed a few start paths under the setup floor. Their
+# RVT cells go back to LVT, the same footprint and pins, as the threshold plan allows.
+set restored [dict create]
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes SS -slack_max $setup_floor \
+    -group_path_count 500 -endpoint_path_count 1]
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst [instance_of_pin [get_full_name [get_property $point pin]]]
+      if {$inst eq "NULL" || [dict exists $restored [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {![string match *_ASAP7_75t_R $master] || [regexp {^(TIE|ICG)} $master]} continue
+      swap_to $inst L
+      dict set restored [$inst getName] $master
+      incr count
+    }
+  }
+  vt_swap_log "round $round: [llength $paths] paths under the setup floor, $count start cells back to LVT"
+  if {!$count} break
+}
 set func_after [mode_figures]
 
 # REPORT
@@ -128,6 +151,10 @@ foreach {label index} {"setup SS, shift (ps)" 0 "hold FF, shift (ps)" 1} {
 }
 puts $report ""
 puts $report "new LVT logic cells: [llength $candidates], swapped to RVT: [dict size $original]"
+puts $report "start cells back to LVT on paths under the setup floor: [dict size $restored]"
+dict for {name master} $restored {
+  puts $report "  $name ($master)"
+}
 foreach reason [lsort [dict keys $reverted_by_reason]] {
   puts $report [format "  %6d  swapped and taken back: %s" [dict get $reverted_by_reason $reason] $reason]
 }
@@ -136,6 +163,35 @@ dict for {reason count} $kept {
 }
 close $report
 vt_swap_log "report written to $report_dir/eco_vt.rpt"
+
+# The ECO's new cells and nets over both passes, for the project's checks
+set file [open $eco_dir/final_new_cells.tsv w]
+puts $file "instance\tmaster\tgroup"
+foreach list {new_cells} {
+  set rows [open $eco_dir/$list.tsv]
+  gets $rows
+  while {[gets $rows line] >= 0} {
+    lassign [split $line \t] name master group
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco finish: new cell $name is not in the routed database"
+    }
+    puts $file "$name\t[[$inst getMaster] getName]\t$group"
+  }
+  close $rows
+}
+close $file
+set file [open $eco_dir/final_new_nets.tsv w]
+puts $file "net\tgroup"
+set rows [open $eco_dir/new_nets.tsv]
+gets $rows
+while {[gets $rows line] >= 0} {
+  if {[$block findNet [lindex [split $line \t] 0]] ne "NULL"} {
+    puts $file $line
+  }
+}
+close $rows
+close $file
 
 file delete $out_dir/eco_route_SS.spef $out_dir/eco_route_FF.spef
 set_max_transition 320 [current_design]

@@ -29,6 +29,15 @@ foreach corner {SS FF} {
 read_port_constraints
 eco_log "[summary_line start]"
 
+# The global router starts from the start's guides here, so that every net that this session
+# creates or reconnects is routed globally at the end. Opened in a later session, it leaves out
+# the nets that the start's guides do not know, which are all the new ones.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -start_incremental
+
 set start_insts [dict create]
 set by_name [dict create]
 foreach inst [$block getInsts] {
@@ -230,6 +239,58 @@ while {[llength $queue]} {
 }
 eco_log "[llength $removed] cells swept"
 
+# The peak units sit in the channel between the first pair of bin-sum banks, which has no room for
+# the totals' adders. Every new cell therefore goes west of the banks, beside the register unit,
+# so that each cone stays in one piece and only its inputs cross the bank.
+set bank_west 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+    set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
+  }
+}
+set west_limit [expr {$bank_west - 4.0 * $dbu}]
+
+
+# ISOLATION BUFFERS
+# A start net whose driver lies east of the new cells would carry their loads across the bank on
+# the driver's own wire, which slowed the start's paths by up to 158 ps in the first routed trial.
+# Each such net gets a buffer beside its driver that drives the new loads alone.
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set isolation_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set pinned [dict create]
+set isolated 0
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver NULL
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {![dict exists $start_insts [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![llength $new_loads]} continue
+  set here [inst_center [$driver getInst]]
+  if {[lindex $here 0] <= $west_limit} continue
+  incr isolated
+  set buffer [odb::dbInst_create $block $isolation_master "eco_isolation_$isolated"]
+  set branch [odb::dbNet_create $block "eco_isolation_net_$isolated"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  dict set pinned [$buffer getName] $here
+  dict set groups [$buffer getName] isolation
+}
+eco_log "$isolated start nets east of the new cells take an isolation buffer beside their driver"
+
 # PLACEMENT
 # Each new cell starts at the mean place of what it connects to, with the start's cells fixed, by
 # repeated averaging. Nets with many pins (resets, enables) would pull every cell to the middle, so
@@ -243,11 +304,6 @@ foreach inst [$block getInsts] {
 set is_new [dict create]
 foreach inst $new_insts {
   dict set is_new [$inst getName] 1
-}
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
 set position [dict create]
@@ -277,17 +333,6 @@ foreach inst $new_insts {
   dict set neighbours $name $movable
 }
 
-# The peak units sit in the channel between the first pair of bin-sum banks, which has no room for
-# the totals' adders. Every new cell therefore goes west of the banks, beside the register unit,
-# so that each cone stays in one piece and only its inputs cross the bank.
-set bank_west 1e12
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
-    set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
-  }
-}
-set west_limit [expr {$bank_west - 4.0 * $dbu}]
-
 # Start at the fixed neighbours' mean, else at the unit's gate or the core's middle
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]]
@@ -301,11 +346,18 @@ foreach inst $new_insts {
   } else {
     dict set position $name $middle
   }
+  if {[dict exists $pinned $name]} {
+    dict set position $name [dict get $pinned $name]
+  }
 }
 for {set round 0} {$round < 60} {incr round} {
   set next [dict create]
   foreach inst $new_insts {
     set name [$inst getName]
+    if {[dict exists $pinned $name]} {
+      dict set next $name [dict get $pinned $name]
+      continue
+    }
     set points [dict get $fixed_pull $name]
     foreach other [dict get $neighbours $name] {
       lappend points [dict get $position $other]
@@ -482,22 +534,25 @@ proc nearest_flop {here candidates} {
   }
   return [lindex $best 1]
 }
-# No scan enable net takes more than three new loads, since its buffer was sized for its own and
-# six broke the slew limit at SS.
+# The new registers of a unit take scan enable in groups of eight, in chain order, each group from
+# a BUFx2 at its middle. The buffer's input joins the scan enable net of the nearest start
+# register, and no such net takes more than three: with six new flops a net, the first trial broke
+# the slew limit of 320 ps at SS on the nets' own weak buffers.
+set enable_master [$db findMaster BUFx2_ASAP7_75t_L]
 set enable_added [dict create]
-foreach inst $new_flops {
-  set here [inst_center $inst]
+set enable_buffers 0
+proc enable_source {here} {
+  global start_flops enable_added
   set ranked [lsort -real -index 0 [lmap flop $start_flops {list [distance $here [inst_center $flop]] $flop}]]
   foreach row $ranked {
     set net [[[lindex $row 1] findITerm SE] getNet]
     if {![dict exists $enable_added [$net getName]] || [dict get $enable_added [$net getName]] < 3} {
-      [$inst findITerm SE] connect $net
       dict incr enable_added [$net getName]
-      break
+      return $net
     }
   }
+  error "eco: no scan enable net can take another load"
 }
-eco_log "new registers on [dict size $enable_added] scan enable nets"
 
 # Links whose next register takes SI straight from the QN net
 set link_after [dict create]
@@ -549,20 +604,42 @@ dict for {unit members} $unit_flops {
   $si disconnect
   $si connect [[$previous findITerm QN] getNet]
   lappend chain_links [list $unit [$head getName] [$tail getName] [llength $order]]
+  for {set first 0} {$first < [llength $order]} {incr first 8} {
+    set group [lrange $order $first [expr {$first + 7}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap inst $group {lindex [inst_center $inst] 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap inst $group {lindex [inst_center $inst] 1}]] / [llength $group]}]
+    incr enable_buffers
+    set buffer [odb::dbInst_create $block $enable_master "eco_scan_enable_$enable_buffers"]
+    set branch [odb::dbNet_create $block "eco_scan_enable_net_$enable_buffers"]
+    [$buffer findITerm A] connect [enable_source [list $x $y]]
+    [$buffer findITerm Y] connect $branch
+    foreach inst $group {
+      [$inst findITerm SE] connect $branch
+    }
+    $buffer setLocation [expr {int($x / $site_width) * $site_width}] [expr {int($y / $row_height) * $row_height}]
+    $buffer setPlacementStatus PLACED
+    dict set groups [$buffer getName] scan
+  }
   eco_log "chain link [$head getName] -> [$tail getName] takes [llength $order] registers of $unit"
 }
+
+eco_log "$enable_buffers scan enable buffers on [dict size $enable_added] scan enable nets"
 
 # REPAIR
 # Only new cells may change. Start cells are untouchable, and so are the start's nets, except those
 # that gained data loads, which may take buffers against slew and setup. Clock leaves and scan
-# enable nets keep their buffers. Hold repair touches new nets
-# alone, since the start's paths have their own margins and some lie under the repair margin. SLVT
+# enable nets keep their buffers. Setup is repaired with 40 ps to spare, because the start's nets
+# keep their extracted parasitics here while new nets are estimated from placement, and with every
+# net estimated the new paths read up to 75 ps worse. Hold repair touches new nets
+# first, with 25 ps since the first routed trial read up to 15 ps less than the placement estimate. SLVT
 # stays out, as in the threshold plan of release 1.1.
 set boundary_nets {}
 foreach net [$block getNets] {
   if {![dict exists $start_nets [$net getName]]} continue
-  foreach iterm [$net getITerms] {
-    if {[dict exists $is_new [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] ni {CLK SE}} {
+  set pins [$net getITerms]
+  if {[llength [lsearch -all -inline -regexp [lmap iterm $pins {[$iterm getMTerm] getName}] {^(CLK|SE)$}]]} continue
+  foreach iterm $pins {
+    if {[dict exists $is_new [[$iterm getInst] getName]]} {
       lappend boundary_nets $net
       break
     }
@@ -593,7 +670,7 @@ foreach corner {SS FF} {
 eco_log "[summary_line patched]"
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 foreach net $boundary_nets {
   $net setDoNotTouch 1
 }
@@ -604,8 +681,18 @@ foreach link $chain_links {
   [[[$block findInst $head] findITerm QN] getNet] setDoNotTouch 0
   [$block findInst $tail] setDoNotTouch 0
 }
-repair_timing -hold -hold_margin 12 -verbose
+repair_timing -hold -hold_margin 25 -verbose
+
+# New registers on leaves that gained sinks clock later, which takes hold from the start's paths
+# into their neighbours. Start nets may now take hold buffers too, to the repair margin of the flow.
 hold_start 0 0
+repair_timing -hold -hold_margin 12 -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_insts $name] && [lindex [dict get $start_insts $name] 0] ne [[$inst getMaster] getName]} {
+    error "eco: repair changed the master of start cell $name"
+  }
+}
 
 set repair_insts {}
 foreach inst [$block getInsts] {
@@ -683,5 +770,7 @@ foreach link $chain_links {
 }
 close $file
 
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+eco_log "changed nets routed globally"
 write_db $out_dir/eco_place.odb
 eco_log "written $out_dir/eco_place.odb"

@@ -51,26 +51,17 @@ while {[gets $file line] >= 0} {
 close $file
 file delete $out_dir/eco_place.def
 
-# GLOBAL ROUTE
-# The start's guides give the other nets' usage. Each touched net loses its wires and is
-# reconnected pin by pin after the incremental start, which marks it for the router.
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
-global_route -start_incremental
+# Touched nets lose their wires. They have their guides from the placement session, and the opened
+# nets keep theirs, since their pins did not change.
 dict for {name _} $touched {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
+  if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "eco route: touched net $name has no guides"
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-eco_log "[dict size $touched] nets routed globally"
 
 # DETAILED ROUTE
 # The router routes every net that has guides, so the other nets lose theirs and keep their wires.
@@ -98,6 +89,16 @@ if {$violations} {
   error "eco route: $violations violations left, see $report_dir/eco_drc.rpt"
 }
 set_thread_count 4
+set unrouted {}
+dict for {name _} $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted]} {
+  error "eco route: [llength $unrouted] touched nets have no wires, such as [lrange $unrouted 0 4]"
+}
 
 # Nets rerouted: the touched ones, and any other whose wire changed
 set file [open $eco_dir/rerouted_nets.tsv w]

@@ -111,37 +111,28 @@ bench-nhyp2-total: eco-src
 	$(TOTAL_SRC)/tests/bench_nhyp2.sh $(CURDIR)/build/nhyp2_total
 
 # SIGN-OFF
-# Everything from a clean build to GDS, the leakage ECO of release 1.1 and the functional ECO of
-# release 1.2, the hand-off views of the newest release and their read-back, then the sign-off
-# command on each release with its own configuration, and the project's own scripts on the newest.
-# The views come before the sign-off command, which compares the committed views with the ones just
-# built. Every step runs even after a miss, and the target fails if any of them failed.
+# Everything from a clean build to GDS, the leakage ECO of release 1.1, the hand-off views of the
+# release and their read-back, then the sign-off command on release 1.0.1 and on release 1.1, each
+# with its own configuration, and the project's own scripts on release 1.1. The views come before
+# the sign-off command, which compares the committed views with the ones just built. Every step runs
+# even after a miss, and the target fails if any of them failed.
 VT_CONFIG := signoff/hampi_cpd_vt.toml
 TOTAL_CONFIG := signoff/hampi_cpd_total.toml
+ECO_CONFIG := $(VT_CONFIG)
 
-signoff: $(BUILD)/final.gds $(VT_BUILD)/final.gds $(RELEASE)/final.gds
+signoff: $(BUILD)/final.gds $(RELEASE)/final.gds
 	$(MAKE) views; echo $$? > $(RELEASE)/views.status
 	$(MAKE) views-check; echo $$? > $(RELEASE)/views-check.status
 	signoff run $(SIGNOFF_CONFIG); echo $$? > $(RELEASE)/signoff-start.status
-	signoff run $(VT_CONFIG); echo $$? > $(RELEASE)/signoff-vt.status
-	signoff run $(TOTAL_CONFIG); echo $$? > $(RELEASE)/signoff.status
+	signoff run $(ECO_CONFIG); echo $$? > $(RELEASE)/signoff.status
 	$(MAKE) own-checks; echo $$? > $(RELEASE)/own-checks.status
 	$(MAKE) own-faults; echo $$? > $(RELEASE)/own-faults.status
 	checks/open_misses.sh $(RELEASE)
 
-# The floorplan is that of release 1.0.1, the leakage at SS is measured against it, and the clock
-# gates that gained registers are measured on release 1.1 and on the ECO. The new cells' power
-# comes from the sign-off run's report of each instance.
-ECO_GATES := u_regs/u_results_gate.u_icg g_hypothesis[0].u_peak/u_clock_gate.u_icg \
-  g_hypothesis[1].u_peak/u_clock_gate.u_icg g_hypothesis[2].u_peak/u_clock_gate.u_icg
-
+# The floorplan is that of release 1.0.1, and the leakage at SS is measured on both databases
 own-checks: $(RELEASE)/final.odb
 	status=0; \
 	$(MAKE) clock-tree || status=1; \
-	for corner in SS FF; do \
-	  GATES="$(ECO_GATES)" CORNER=$$corner ODB=$(VT_BUILD)/final.odb SPEF=$(VT_BUILD)/final_$$corner.spef \
-	    openroad -no_init -exit -log $(RELEASE)/logs/check_gates_start_$$corner.log checks/clock_tree.tcl || status=1; \
-	done; \
 	ODB=$(RELEASE)/final.odb openroad -no_init -exit -log $(RELEASE)/logs/check_vt.log checks/vt_share.tcl || status=1; \
 	ODB=$(RELEASE)/final.odb SPEF=$(RELEASE)/final_SS.spef CLOCK_TREE_BUILT=1 \
 	  openroad -no_init -exit -log $(RELEASE)/logs/check_loop.log checks/loop_slack.tcl || status=1; \
@@ -149,15 +140,8 @@ own-checks: $(RELEASE)/final.odb
 	  openroad -no_init -exit -log $(RELEASE)/logs/check_floorplan_final.log checks/floorplan.tcl || status=1; \
 	checks/scan_flush.sh $(RELEASE)/final.v build/checks/scan_flush_final || status=1; \
 	checks/reset_x.sh || status=1; \
-	checks/reset_x.sh $(TOTAL_SRC) build/checks/reset_x_total || status=1; \
 	START_ODB=$(BUILD)/final.odb ECO_ODB=$(RELEASE)/final.odb \
 	  openroad -no_init -exit -log $(RELEASE)/logs/check_leakage.log checks/leakage.tcl || status=1; \
-	ODB=$(RELEASE)/final.odb NEW_CELLS=$(RELEASE)/eco/final_new_cells.tsv NEW_NETS=$(RELEASE)/eco/final_new_nets.tsv \
-	  OUT=$(RELEASE)/reports/eco_placement openroad -no_init -exit -log $(RELEASE)/logs/check_eco_placement.log \
-	  checks/eco_placement.tcl || status=1; \
-	python3 checks/eco_power.py build/signoff/hampi_cpd_total/power/instances.tsv $(RELEASE)/eco/final_new_cells.tsv \
-	  > $(RELEASE)/logs/check_eco_power.log 2>&1 || status=1; \
-	cat $(RELEASE)/logs/check_eco_power.log; \
 	exit $$status
 
 # Each of the scripts above run once on a damaged copy of its input, where it must fail
@@ -165,7 +149,52 @@ own-faults: $(RELEASE)/final.odb
 	status=0; \
 	checks/own_faults.sh $(RELEASE) build/checks/own_faults || status=1; \
 	checks/leakage_fault.sh $(BUILD)/final.odb build/checks/leakage_fault || status=1; \
-	checks/eco_faults.sh $(RELEASE) build/signoff/hampi_cpd_total/power/instances.tsv build/checks/eco_faults || status=1; \
+	exit $$status
+
+# RELEASE 1.2 SIGN-OFF
+# The functional ECO with its own configuration, then the project's scripts on it: the clock gates
+# that gained registers on release 1.1 and on the ECO, the new cells' placement and power (from the
+# sign-off run's report of each instance), the loop slack, the scan flush on the ECO's netlist, the
+# four-state reset run on the patched RTL and the leakage at SS against release 1.0.1, each with its
+# fault run. Not part of make signoff until release 1.2 is signed off.
+ECO_GATES := u_regs/u_results_gate.u_icg g_hypothesis[0].u_peak/u_clock_gate.u_icg \
+  g_hypothesis[1].u_peak/u_clock_gate.u_icg g_hypothesis[2].u_peak/u_clock_gate.u_icg
+
+.PHONY: signoff-total eco-checks eco-faults
+signoff-total: $(TOTAL_BUILD)/final.gds
+	signoff run $(TOTAL_CONFIG); echo $$? > $(TOTAL_BUILD)/signoff.status
+	$(MAKE) eco-checks; echo $$? > $(TOTAL_BUILD)/eco-checks.status
+	$(MAKE) eco-faults; echo $$? > $(TOTAL_BUILD)/eco-faults.status
+	! grep -v '^0$$' $(TOTAL_BUILD)/signoff.status $(TOTAL_BUILD)/eco-checks.status $(TOTAL_BUILD)/eco-faults.status
+
+eco-checks: $(TOTAL_BUILD)/final.odb
+	status=0; \
+	for corner in SS FF; do \
+	  for build in $(VT_BUILD) $(TOTAL_BUILD); do \
+	    GATES="$(ECO_GATES)" CORNER=$$corner ODB=$$build/final.odb SPEF=$$build/final_$$corner.spef \
+	      openroad -no_init -exit -log $(TOTAL_BUILD)/logs/check_gates_$$(basename $$build)_$$corner.log \
+	      checks/clock_tree.tcl || status=1; \
+	  done; \
+	done; \
+	ODB=$(TOTAL_BUILD)/final.odb openroad -no_init -exit -log $(TOTAL_BUILD)/logs/check_vt.log checks/vt_share.tcl || status=1; \
+	ODB=$(TOTAL_BUILD)/final.odb SPEF=$(TOTAL_BUILD)/final_SS.spef CLOCK_TREE_BUILT=1 \
+	  openroad -no_init -exit -log $(TOTAL_BUILD)/logs/check_loop.log checks/loop_slack.tcl || status=1; \
+	checks/scan_flush.sh $(TOTAL_BUILD)/final.v build/checks/scan_flush_total || status=1; \
+	checks/reset_x.sh $(TOTAL_SRC) build/checks/reset_x_total || status=1; \
+	START_ODB=$(BUILD)/final.odb ECO_ODB=$(TOTAL_BUILD)/final.odb \
+	  openroad -no_init -exit -log $(TOTAL_BUILD)/logs/check_leakage.log checks/leakage.tcl || status=1; \
+	ODB=$(TOTAL_BUILD)/final.odb NEW_CELLS=$(TOTAL_BUILD)/eco/final_new_cells.tsv NEW_NETS=$(TOTAL_BUILD)/eco/final_new_nets.tsv \
+	  OUT=$(TOTAL_BUILD)/reports/eco_placement openroad -no_init -exit -log $(TOTAL_BUILD)/logs/check_eco_placement.log \
+	  checks/eco_placement.tcl || status=1; \
+	python3 checks/eco_power.py build/signoff/hampi_cpd_total/power/instances.tsv $(TOTAL_BUILD)/eco/final_new_cells.tsv \
+	  > $(TOTAL_BUILD)/logs/check_eco_power.log 2>&1 || status=1; \
+	cat $(TOTAL_BUILD)/logs/check_eco_power.log; \
+	python3 eco/total/frozen_except.py $(TOTAL_BUILD)/eco $(TOTAL_CONFIG) --check || status=1; \
+	exit $$status
+
+eco-faults: $(TOTAL_BUILD)/final.odb
+	status=0; \
+	checks/eco_faults.sh $(TOTAL_BUILD) build/signoff/hampi_cpd_total/power/instances.tsv build/checks/eco_faults || status=1; \
 	eco/total/hold_assertion_fault.sh $(TOTAL_SRC) build/checks/hold_assertion_fault || status=1; \
 	exit $$status
 

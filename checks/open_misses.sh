@@ -14,7 +14,7 @@ esac
 # STAGE STATUS
 failed=""
 statuses=""
-for stage in views views-check signoff-start signoff-vt signoff own-checks own-faults; do
+for stage in views views-check signoff-start signoff own-checks own-faults; do
   code=$(cat "$build/$stage.status" 2>/dev/null || echo missing)
   statuses+="${statuses:+, }$stage $code"
   [ "$code" = 0 ] || failed+="${failed:+, }$stage"

@@ -465,8 +465,8 @@ The change is made on the routed database of release 1.1, as a script in stages 
 
 #. The unchanged synthesis script synthesizes the patched copy.
 #. ``eco/total/cones.py`` takes the fan-in cones of the new registers (the totals and their copies on ``aclk``) and of the changed ones (the read data flops) from that netlist. A cone stops at registers, macros and ports, and at the gates of units whose netlist the patch leaves as it was, which the database holds under the same names. It is tied to the database's nets by those names.
-#. ``eco/total/eco_place.tcl`` copies the cones in, reconnects the read data flops and removes the gates that then drive nothing. New registers become scan flops on their unit's clock gate, on existing leaves of its tree, and are stitched into one link of a chain of their own clock next to them. New cells are placed west of the bin-sum banks, beside the register unit, at the mean place of what they connect to, and legalized with every start cell locked, so that only new cells move. Setup, slew and hold are repaired on new cells and on the start's nets that gained loads, never on a start cell.
+#. ``eco/total/eco_place.tcl`` copies the cones in, reconnects the read data flops and removes the gates that then drive nothing. New registers become scan flops on their unit's clock gate, on existing leaves of its tree, and are stitched into one link of a chain of their own clock next to them. New cells are placed west of the bin-sum banks, beside the register unit, at the mean place of what they connect to, spread so that no 4 um square takes more than 60% of its free area, and legalized with every start cell locked, so that only new cells move. A start net whose driver lies east of the banks drives its new loads through a buffer beside the driver. Setup and slew are repaired on new cells and new nets, and hold on new nets and then on any net, never by changing a start cell. The global router, started before the first change, routes every new and changed net at the end.
 #. ``eco/total/eco_route.tcl`` routes the nets whose pins changed, and the untouched nets whose wiring lies over a new cell, which the router must open to reach the new pins. Every other net loses its guides, which keeps its wires as they are.
-#. ``eco/total/eco_finish.tcl`` swaps the new cells to RVT by the rules of the threshold plan and writes the final views.
+#. ``eco/total/eco_finish.tcl`` swaps the new cells to RVT by the rules of the threshold plan, returns start cells on paths under the setup floor to LVT, and writes the final views.
 
 The ECO has its own sign-off configuration, whose ``[frozen]`` table names the database of release 1.1 and keeps ports, pins, pin order, outline, placement and clock tree, with only the removed gates and the added registers excepted. Release 1.2 must keep the timing targets of release 1.1 (setup +20 ps at SS, hold +10 ps at FF with inputs, clock insertion at most 350 ps and skew at most 80 ps) and standard-cell leakage at SS at most half that of release 1.0.1. The search time does not change.

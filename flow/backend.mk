@@ -1,8 +1,9 @@
 BACKEND_COMMON := flow/backend.tcl $(FLOW_COMMON)
 
-# The leakage ECO of release 1.1 writes into a folder of its own. It is the start of release 1.2,
-# whose folder holds the released design (eco/total/eco.mk).
+# The leakage ECO of release 1.1 writes into a folder of its own, which holds the released design.
+# It is also the start of the functional ECO of release 1.2 (eco/total/eco.mk).
 VT_BUILD := build/$(TOP)_vt
+RELEASE := $(VT_BUILD)
 SOURCES_cts := flow/cts.tcl $(BACKEND_COMMON)
 SOURCES_groute := flow/global_route.tcl $(BACKEND_COMMON)
 SOURCES_droute := flow/detail_route.tcl $(BACKEND_COMMON)
@@ -67,12 +68,11 @@ $(VT_BUILD)/final.odb $(VT_BUILD)/final.def $(VT_BUILD)/final.v &: $(BUILD)/fina
 $(VT_BUILD)/final.gds: $(VT_BUILD)/final.def $(STAMPS)/gds.sha
 	$(call STREAM_GDS,$(VT_BUILD))
 
-# Insertion and skew of both trees, and under the clock gates that gained registers, on the
-# extracted layout of the release, one corner a session
+# Insertion and skew of both trees on the extracted layout of the release, one corner a session
 clock-tree: $(RELEASE)/final.odb
 	status=0; \
 	for corner in SS FF; do \
-	  GATES="$(ECO_GATES)" CORNER=$$corner ODB=$(RELEASE)/final.odb SPEF=$(RELEASE)/final_$$corner.spef \
+	  CORNER=$$corner ODB=$(RELEASE)/final.odb SPEF=$(RELEASE)/final_$$corner.spef \
 	    openroad -no_init -exit -log $(RELEASE)/logs/clock_tree_$$corner.log checks/clock_tree.tcl || status=1; \
 	done; \
 	exit $$status

@@ -27,3 +27,5 @@ eco,vt-swap-1,2026-12-26,25.4,0.0,10.7,0,0,23877,LVT to RVT swap of 57476 cells 
 signoff,signoff-vt-1,2026-12-26,25.4,0.0,10.7,0,0,23877,threshold swap of release 1.0.1 (run vt-swap-1); SIGNOFF PASS with --record; frozen keeps all but the masters; standard-cell leakage at SS 24.7% of 1.0.1; power 85.83 mW
 signoff,release-1.1-clean-1,2026-12-26,25.4,0.0,10.7,0,0,23877,make signoff from a clean clone of 9aff177 in 125 min; databases identical to route-4 and vt-swap-1; ECO sign-off FAIL on rebuilt only (arc and derate order in four views); 1.0.1 SIGNOFF PASS; own scripts and fault runs pass
 signoff,release-1.1,2026-12-26,25.4,0.0,10.7,0,0,23877,make signoff from a clean clone of 20516d0; views byte for byte as committed; SIGNOFF PASS on 1.0.1 and on the ECO; --release SIGNOFF PASS (31 passed)
+eco,eco-total-1,2026-12-26,25.4,0.0,3.1,,0,24119,functional ECO of release 1.2 on the release 1.1 database; flow's own final report without the new nets' parasitics; 2323 new cells; 347 swept; 2662 touched and 1921 opened nets routed and 933 more changed by the router; 0 router violations
+signoff,signoff-total-1,2026-12-26,-278.8,,,,fail,24119,signoff/hampi_cpd_total.toml on eco-total-1; stopped before the verdict; function logic frozen placement power ir pass; slack fails on the totals adders; clock slew 94.5 ps at TT; routing LVS and DRC fail

@@ -26,3 +26,15 @@ min = 0.010
 [[goal]]
 figure = "power_mw"
 max = 87.32
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/hampi_cpd_vt/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/hampi_cpd_vt/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/hampi_cpd_vt/views/*.sdc"

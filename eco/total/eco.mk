@@ -7,7 +7,6 @@
 TOTAL_BUILD := build/$(TOP)_total
 TOTAL_SRC := $(TOTAL_BUILD)/src
 TOTAL_RTL = $(addprefix $(TOTAL_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOTAL_SRC)/design.json))
-RELEASE := $(TOTAL_BUILD)
 
 SOURCES_total_synth = $(TOTAL_RTL) flow/synth.tcl flow/platform.tcl constraints/func.sdc
 SOURCES_total_cones := eco/total/cones.py eco/total/flatten.tcl eco/total/start_cells.tcl flow/platform.tcl
@@ -47,8 +46,11 @@ $(TOTAL_BUILD)/eco_place.odb: $(TOTAL_BUILD)/patch.tcl $(STAMPS)/total_place.sha
 	START_DIR=$(VT_BUILD) OUT_DIR=$(TOTAL_BUILD) PATCH=$(TOTAL_BUILD)/patch.tcl openroad -no_init -exit \
 	  -log $(TOTAL_BUILD)/logs/eco_place.log eco/total/eco_place.tcl
 
+# The ECO's detailed route is pinned at eight threads, for the same reason as the flow's at four
+ECO_ROUTE_THREADS ?= 8
+
 $(TOTAL_BUILD)/eco_route.odb: $(TOTAL_BUILD)/eco_place.odb $(STAMPS)/total_route.sha
-	OUT_DIR=$(TOTAL_BUILD) ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -exit \
+	OUT_DIR=$(TOTAL_BUILD) ROUTE_THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -exit \
 	  -log $(TOTAL_BUILD)/logs/eco_route.log eco/total/eco_route.tcl
 
 $(TOTAL_BUILD)/final.odb $(TOTAL_BUILD)/final.def $(TOTAL_BUILD)/final.v &: $(TOTAL_BUILD)/eco_route.odb $(STAMPS)/total_finish.sha

@@ -372,6 +372,68 @@ for {set round 0} {$round < 60} {incr round} {
   }
   set position $next
 }
+# SPREADING
+# The mean places crowd the new cells against the line west of the banks, and the first routed
+# trial of such a placement converged slowly (2,592 violations after six iterations, nearly all
+# between rerouted nets). Each 4 um square may take new cells up to 60% of the fill that it holds.
+# Cells are taken from the bank westwards, and one that finds its square full goes to the nearest
+# square with room, no further east than the line.
+set grid [expr {4.0 * $dbu}]
+set room [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  set box [$inst getBBox]
+  set key [expr {[$box xMin] / int($grid)}],[expr {[$box yMin] / int($grid)}]
+  dict incr room $key [expr {int(0.6 * [$box getDX] * [$box getDY])}]
+}
+set east_column [expr {int($west_limit / $grid)}]
+set order [lsort -real -decreasing -index 0 [lmap inst $new_insts {
+  list [lindex [dict get $position [$inst getName]] 0] $inst
+}]]
+set moved_by_spreading 0
+foreach row $order {
+  set inst [lindex $row 1]
+  set name [$inst getName]
+  if {[dict exists $pinned $name]} continue
+  lassign [dict get $position $name] x y
+  set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  set column [expr {int($x / $grid)}]
+  set line [expr {int($y / $grid)}]
+  set found ""
+  for {set ring 0} {$ring <= 40 && $found eq ""} {incr ring} {
+    set best ""
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring} continue
+        set bx [expr {$column + $dx}]
+        set by [expr {$line + $dy}]
+        if {$bx > $east_column} continue
+        set key $bx,$by
+        if {![dict exists $room $key] || [dict get $room $key] < $area} continue
+        set gap [expr {hypot($dx, $dy)}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+          set best [list $gap $key $bx $by]
+        }
+      }
+    }
+    if {$best ne ""} {
+      set found [lrange $best 1 end]
+    }
+  }
+  if {$found eq ""} {
+    error "eco: no room for $name near its place"
+  }
+  lassign $found key bx by
+  dict incr room $key [expr {-$area}]
+  if {$bx != $column || $by != $line} {
+    incr moved_by_spreading
+    set x [expr {($bx + 0.5) * $grid}]
+    set y [expr {($by + 0.5) * $grid}]
+    dict set position $name [list $x $y]
+  }
+}
+eco_log "$moved_by_spreading new cells moved to squares with room"
+
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst $new_insts {
@@ -627,7 +689,7 @@ eco_log "$enable_buffers scan enable buffers on [dict size $enable_added] scan e
 
 # REPAIR
 # Only new cells may change. Start cells are untouchable, and so are the start's nets, except those
-# that gained data loads, which may take buffers against slew and setup. Clock leaves and scan
+# that gained data loads, which may take buffers against slew. Clock leaves and scan
 # enable nets keep their buffers. Setup is repaired with 40 ps to spare, because the start's nets
 # keep their extracted parasitics here while new nets are estimated from placement, and with every
 # net estimated the new paths read up to 75 ps worse. Hold repair touches new nets
@@ -670,10 +732,10 @@ foreach corner {SS FF} {
 eco_log "[summary_line patched]"
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_design
-repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 foreach net $boundary_nets {
   $net setDoNotTouch 1
 }
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 # The scan links' ends may take hold buffers: ahead of the tail register's SI, and on the head
 # register's QN net for the first new register
 foreach link $chain_links {

@@ -6,16 +6,15 @@ Hampi-CPD is the cyclic-prefix timing and frequency acquisition engine of an LTE
 
 The picture is the routed design of run route-4: the five 128x64 register files in a column at the west edge, the two pairs of 2048x39 bin-sum banks at the east edge, the datapath between them, and the M7 supply pins running north-south.
 
-## Release 1.2
+## Release 1.2 (in progress)
 
-Release 1.2 adds TOTAL_h, the sum of the 3,840 bin sums of each hypothesis at the end of pass 1, so that software can test for a cell with the peak-to-average ratio 3,840 x VALUE / TOTAL, which does not depend on the received level. It is a functional ECO on the routed database of release 1.1 (specification, Functional ECO). The release sources stay as frozen; the RTL, model, case generator and cases, bench and the new text of the specification and interface description are patches in `eco/total`, which `make eco-src` applies to a copy in `build/hampi_cpd_total/src`. `make eco-total` resynthesizes the copy with the unchanged synthesis script, copies the fan-in cones of the new and changed registers into the routed database of release 1.1, places the new cells with every start cell locked, routes the changed nets and the nets over new cells while every other net keeps its wires, and swaps the new cells to RVT by the rules of release 1.1. `signoff/hampi_cpd_total.toml` judges the patched copy and the ECO, with a `[frozen]` table on release 1.1. Release 1.2 is not yet signed off, and the figures of the targets table are still those of release 1.1.
+Release 1.2 adds TOTAL_h, the sum of the 3,840 bin sums of each hypothesis at the end of pass 1, so that software can test for a cell with the peak-to-average ratio 3,840 x VALUE / TOTAL, which does not depend on the received level. It is a functional ECO on the routed database of release 1.1 (specification, Functional ECO). The release sources stay as frozen; the RTL, model, case generator and cases, bench and the new text of the specification and interface description are patches in `eco/total`, which `make eco-src` applies to a copy in `build/hampi_cpd_total/src`. `make eco-total` resynthesizes the copy with the unchanged synthesis script, copies the fan-in cones of the new and changed registers into the routed database of release 1.1, places the new cells with every start cell locked, routes the changed nets and the nets over new cells while every other net keeps its wires, and swaps the new cells to RVT by the rules of release 1.1. `signoff/hampi_cpd_total.toml` judges the patched copy and the ECO, with a `[frozen]` table on release 1.1, and `make signoff-total` runs it with the project's scripts on the ECO. The run record eco-total-1 gives the trials and their findings.
 
-Closed so far:
-- Function: the patched bench passes all twelve runs on the patched RTL in the sign-off command, with coverage and mutants passing (the saturating arm of the total excluded with its reason), and at `N_HYP` = 2 (`make bench-nhyp2-total`). A second mutant draw from the changed modules (`signoff/hampi_cpd_total_new_logic.toml`) catches 27 of 30 and 19 of 20 (verification notes, Release 1.2). The search time stays 32,054 cycles.
-- Logic: equivalence of the placed ECO with the resynthesized netlist passes, and the `[frozen]` check on a routed trial passes with only the 347 swept gates and the 186 new registers excepted.
+Release 1.2 is not signed off, and the targets table, the views in `views/` and `make signoff` are still those of release 1.1. On the routed ECO of run eco-total-1, built by the scripts of the commit that adds that record, the sign-off command (run signoff-total-1) passed the function, logic and most layout checks and failed setup, clock slew, slew, routing and LVS:
 
-Open:
-- The routed ECO: the incremental route of the changed nets and of the nets that lie over new cells had not converged when this was written, so the ECO's timing, layout checks, views and sign-off run are still to come. The run record eco-total-1 describes the trials so far.
+- Function: the patched bench passes all twelve runs on the patched RTL and on both netlists, with coverage and mutants passing (the saturating arm of the total excluded with its reason), and at `N_HYP` = 2 (`make bench-nhyp2-total`). A second mutant draw from the changed modules (`signoff/hampi_cpd_total_new_logic.toml`) catches 27 of 30 and 19 of 20 (verification notes, Release 1.2). The search time stays 32,054 cycles.
+- Logic: equivalence with the resynthesized netlist, structure and crossings pass, and the `[frozen]` check passes with only the 347 swept gates and the 186 new registers excepted.
+- Open: setup at SS is -278.8 ps on the totals' adders, whose inputs cross the first bin-sum bank and whose new nets the ECO's own timing could not read; hold at FF is +3.1 ps on a start path into a peak unit whose clock leaves gained registers; clock slew at TT reaches 94.5 ps against 60 ps on those leaves; and the final stage dropped the router's patches, which leaves minimum-area and spacing markers and 8 wires missing from the GDS. The run record gives the next step for each.
 
 ## Release 1.1
 
@@ -101,7 +100,7 @@ make ci
 
 This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the same on the patched copy of release 1.2 (`make eco-src`, its model's tests, `signoff/hampi_cpd_total.toml` and the mutant draw from the changed modules, `signoff/hampi_cpd_total_new_logic.toml`), the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 25 minutes.
 
-`make signoff` rebuilds everything to GDS, runs the leakage ECO of release 1.1 (`make vt-swap`) and the functional ECO of release 1.2 (`make eco-total`), builds the hand-off views of release 1.2 and reads them back (`make views`, `make views-check`), and then runs the sign-off command on release 1.0.1 (`signoff/hampi_cpd.toml`), on release 1.1 (`signoff/hampi_cpd_vt.toml`) and on release 1.2 (`signoff/hampi_cpd_total.toml`), the project's own scripts on release 1.2 (`make own-checks`) and their fault runs (`make own-faults`). It prints each listed miss as open and fails if any of its seven steps fails. Detailed routing runs at four threads, which is pinned because routing repeats exactly only at a fixed thread count. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2, and `make bench-nhyp2-total` does the same on the patched copy (not in CI, about a minute each).
+`make signoff` rebuilds everything to GDS, runs the leakage ECO (`make vt-swap`), builds the hand-off views of release 1.1 and reads them back (`make views`, `make views-check`), and then runs the sign-off command on release 1.0.1 (`signoff/hampi_cpd.toml`) and on release 1.1 (`signoff/hampi_cpd_vt.toml`), the project's own scripts on release 1.1 (`make own-checks`) and their fault runs (`make own-faults`). It prints each listed miss as open and fails if any of the six steps fails. From an empty build folder it took about two hours on 15 cores (run release-1.1). Detailed routing runs at four threads, and the ECO's at eight, pinned because routing repeats exactly only at a fixed thread count. `make signoff-total` builds release 1.2 on top and runs `signoff/hampi_cpd_total.toml` and the project's scripts on it (`make eco-checks`, `make eco-faults`). `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2, and `make bench-nhyp2-total` does the same on the patched copy (not in CI, about a minute each).
 
 ## How each release is built and signed off
 
@@ -110,7 +109,7 @@ This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only loc
 | 1.0 | `build/hampi_cpd/final.odb` (route-4) | `make signoff` at `c153778` | `signoff run signoff/hampi_cpd.toml --release` (run release-1.0) |
 | 1.0.1 | the same database, with the views of run views-2 | `make views views-check` at `c3e38dc` | `signoff run signoff/hampi_cpd.toml --release`, views rebuilt (run release-1.0.1) |
 | 1.1 | `build/hampi_cpd_vt/final.odb`, the threshold swap of 1.0.1 | `make signoff` at `20516d0`, which also rebuilds 1.0.1 as the ECO's start | `signoff run signoff/hampi_cpd_vt.toml --release`, views rebuilt, and `signoff/hampi_cpd.toml` on the start (run release-1.1) |
-| 1.2 | `build/hampi_cpd_total/final.odb`, the functional ECO on 1.1 | `make eco-total`, which applies the patches of `eco/total` to a copy and rebuilds 1.0.1 and 1.1 as its start | `signoff run signoff/hampi_cpd_total.toml`, views rebuilt, with `signoff/hampi_cpd_vt.toml` and `signoff/hampi_cpd.toml` on the starts (run signoff-total-1) |
+| 1.2 (in progress) | `build/hampi_cpd_total/final.odb`, the functional ECO on 1.1 | `make eco-total`, which applies the patches of `eco/total` to a copy and rebuilds 1.0.1 and 1.1 as its start | `make signoff-total`; not yet signed off (run signoff-total-1) |
 
 ## Contents
 

@@ -140,6 +140,38 @@ The ECO's own timing read +25.4 ps of setup and +3.1 ps of hold at FF (final rep
 
 The run was stopped before mutants and the last checks had run, so it has no verdict line. The routing markers are on nets that the ECO did not touch as much as on its own, and the sign-off command notes that no wire has a patch: ``eco_finish.tcl`` extracted the parasitics in the session that then wrote the database, and extraction drops the router's patches. The flow's own final stage writes the database before it extracts for that reason, and the threshold swap of release 1.1 read the start's SPEF instead of extracting. The missing GDS wires on M2 are likely the same loss.
 
+The project's scripts that were run on the routed ECO (by hand, the commands of ``make eco-checks``): the clock tree script at SS on release 1.1 and on the ECO, with the four clock gates that gained registers, the scan flush on the ECO's netlist, and the leakage script against release 1.0.1. All three passed. The placement script ran too (above). The power script and the fault runs were not run on this database, and the clock tree script was not run at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS
+     - release 1.1
+     - ECO
+   * - results gate (``aclk``): sinks, insertion min / mean / max, skew
+     - 132, 263.8 / 268.5 / 272.7 ps, 9.0 ps
+     - 225, 264.4 / 274.1 / 282.3 ps, 17.9 ps
+   * - peak gate of hypothesis 0, 1, 2: sinks, skew
+     - 31 each, 4.1 / 4.4 / 4.2 ps
+     - 62 each, 28.7 / 31.1 / 23.7 ps
+   * - peak gates, latest insertion
+     - 272.1 / 267.1 / 270.3 ps
+     - 299.7 / 296.0 / 293.9 ps
+   * - ``clk``: insertion max, skew
+     - 297.9 ps, 57.7 ps
+     - 300.7 ps, 59.9 ps
+   * - ``aclk``: insertion max, skew
+     - 272.7 ps, 9.0 ps
+     - 282.3 ps, 17.9 ps
+   * - scan flush
+     - 7,228 flops, chain 7: 224
+     - 7,414 flops, chain 7: 317, every chain passes
+   * - standard-cell leakage at SS against release 1.0.1
+     - 161.1 uW (24.7%)
+     - 165.2 uW (25.3%)
+
+The peak gates' skew grew from about 4 to about 30 ps, because the new registers hang on the same leaves and make them later. That is within the limits, and it is the likely cause of the hold miss on the start's paths into the peak registers.
+
 Failed or not checked
 =====================
 

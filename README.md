@@ -14,6 +14,7 @@ Release 1.2 is not signed off, and the targets table, the views in `views/` and 
 
 - Function: the patched bench passes all twelve runs on the patched RTL and on both netlists, with coverage and mutants passing (the saturating arm of the total excluded with its reason), and at `N_HYP` = 2 (`make bench-nhyp2-total`). A second mutant draw from the changed modules (`signoff/hampi_cpd_total_new_logic.toml`) catches 27 of 30 and 19 of 20 (verification notes, Release 1.2). The search time stays 32,054 cycles.
 - Logic: equivalence with the resynthesized netlist, structure and crossings pass, and the `[frozen]` check passes with only the 347 swept gates and the 186 new registers excepted.
+- Project scripts at SS: the clock gates that gained registers stay within the limits (the peak gates' skew rose from about 4 to about 30 ps, the results gate's from 9.0 to 17.9 ps, insertion up to 300.7 ps), the scan flush passes on the ECO's netlist (7,414 flops), and standard-cell leakage is 25.3% of release 1.0.1's.
 - Open: setup at SS is -278.8 ps on the totals' adders, whose inputs cross the first bin-sum bank and whose new nets the ECO's own timing could not read; hold at FF is +3.1 ps on a start path into a peak unit whose clock leaves gained registers; clock slew at TT reaches 94.5 ps against 60 ps on those leaves; and the final stage dropped the router's patches, which leaves minimum-area and spacing markers and 8 wires missing from the GDS. The run record gives the next step for each.
 
 ## Release 1.1

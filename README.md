@@ -10,12 +10,12 @@ The picture is the routed design of run route-4: the five 128x64 register files 
 
 Release 1.2 adds TOTAL_h, the sum of the 3,840 bin sums of each hypothesis at the end of pass 1, so that software can test for a cell with the peak-to-average ratio 3,840 x VALUE / TOTAL, which does not depend on the received level. It is a functional ECO on the routed database of release 1.1 (specification, Functional ECO). The release sources stay as frozen; the RTL, model, case generator and cases, bench and the new text of the specification and interface description are patches in `eco/total`, which `make eco-src` applies to a copy in `build/hampi_cpd_total/src`. `make eco-total` resynthesizes the copy with the unchanged synthesis script, copies the fan-in cones of the new and changed registers into the routed database of release 1.1, places the new cells with every start cell locked, routes the changed nets and the nets over new cells while every other net keeps its wires, and swaps the new cells to RVT by the rules of release 1.1. `signoff/hampi_cpd_total.toml` judges the patched copy and the ECO, with a `[frozen]` table on release 1.1, and `make signoff-total` runs it with the project's scripts on the ECO. The run record eco-total-1 gives the trials and their findings.
 
-Release 1.2 is not signed off, and the targets table, the views in `views/` and `make signoff` are still those of release 1.1. On the routed ECO of run eco-total-1, built by the scripts of the commit that adds that record, the sign-off command (run signoff-total-1) passed the function, logic and most layout checks and failed setup, clock slew, slew, routing and LVS:
+Release 1.2 is not signed off, and the targets table, the views in `views/` and `make signoff` are still those of release 1.1. On the routed ECO of run eco-total-1, built by the scripts of the commit that adds that record, the sign-off command (run signoff-total-1) passed the function, logic and most layout checks and failed setup, clock slew, slew, routing, DRC and LVS:
 
 - Function: the patched bench passes all twelve runs on the patched RTL and on both netlists, with coverage and mutants passing (the saturating arm of the total excluded with its reason), and at `N_HYP` = 2 (`make bench-nhyp2-total`). A second mutant draw from the changed modules (`signoff/hampi_cpd_total_new_logic.toml`) catches 27 of 30 and 19 of 20 (verification notes, Release 1.2). The search time stays 32,054 cycles.
 - Logic: equivalence with the resynthesized netlist, structure and crossings pass, and the `[frozen]` check passes with only the 347 swept gates and the 186 new registers excepted.
 - Project scripts at SS: the clock gates that gained registers stay within the limits (the peak gates' skew rose from about 4 to about 30 ps, the results gate's from 9.0 to 17.9 ps, insertion up to 300.7 ps), the scan flush passes on the ECO's netlist (7,414 flops), and standard-cell leakage is 25.3% of release 1.0.1's.
-- Open: setup at SS is -278.8 ps on the totals' adders, whose inputs cross the first bin-sum bank and whose new nets the ECO's own timing could not read; hold at FF is +3.1 ps on a start path into a peak unit whose clock leaves gained registers; clock slew at TT reaches 94.5 ps against 60 ps on those leaves; and the final stage dropped the router's patches, which leaves minimum-area and spacing markers and 8 wires missing from the GDS. The run record gives the next step for each.
+- Open: setup at SS is -278.8 ps on the totals' adders, whose inputs cross the first bin-sum bank and whose new nets the ECO's own timing could not read; hold at FF is +3.1 ps on a start path into a peak unit whose clock leaves gained registers; clock slew at TT reaches 94.5 ps against 60 ps on those leaves; and the final stage dropped the router's patches, which leaves minimum-area and spacing markers, DRC corner-spacing markers and 8 wires missing from the GDS. The run record gives the next step for each.
 
 ## Release 1.1
 
@@ -99,7 +99,7 @@ The project needs these tools on the path: `signoff` (the sign-off command, vers
 make ci
 ```
 
-This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the same on the patched copy of release 1.2 (`make eco-src`, its model's tests, `signoff/hampi_cpd_total.toml` and the mutant draw from the changed modules, `signoff/hampi_cpd_total_new_logic.toml`), the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 25 minutes.
+This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the same on the patched copy of release 1.2 (`make eco-src`, its model's tests, `signoff/hampi_cpd_total.toml` and the mutant draw from the changed modules, `signoff/hampi_cpd_total_new_logic.toml`), the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes (18 minutes in a clean clone with an empty HOME).
 
 `make signoff` rebuilds everything to GDS, runs the leakage ECO (`make vt-swap`), builds the hand-off views of release 1.1 and reads them back (`make views`, `make views-check`), and then runs the sign-off command on release 1.0.1 (`signoff/hampi_cpd.toml`) and on release 1.1 (`signoff/hampi_cpd_vt.toml`), the project's own scripts on release 1.1 (`make own-checks`) and their fault runs (`make own-faults`). It prints each listed miss as open and fails if any of the six steps fails. From an empty build folder it took about two hours on 15 cores (run release-1.1). Detailed routing runs at four threads, and the ECO's at eight, pinned because routing repeats exactly only at a fixed thread count. `make signoff-total` builds release 1.2 on top and runs `signoff/hampi_cpd_total.toml` and the project's scripts on it (`make eco-checks`, `make eco-faults`). `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2, and `make bench-nhyp2-total` does the same on the patched copy (not in CI, about a minute each).
 

@@ -73,7 +73,9 @@ labels = [f"{group} ({len(outlines[group])})" for group in sorted(outlines)]
 needed = 1.0 + sum(3.5 + 0.75 * len(label) for label in labels)
 letter = min(region.height() / 40.0, region.width() / needed)
 band = pya.DBox(region.left, region.top, region.right, region.top + 2.2 * letter)
-palette = [0xe0301e, 0x1f6fd0, 0x109020, 0xc020b0, 0xf08000, 0x009898, 0x7030e0, 0x909000]
+# Twelve distinct colours, so that no two of the ECO's groups share one
+palette = [0xe0301e, 0x1f6fd0, 0x109020, 0xc020b0, 0xf08000, 0x009898, 0x7030e0, 0x909000,
+           0x000000, 0x8b4513, 0xff69b4, 0x00c0ff]
 for number, group in enumerate(sorted(outlines)):
     shapes = add_layer(number, "new " + group, palette[number % len(palette)])
     for box in outlines[group]:

@@ -14,7 +14,9 @@ esac
 # STAGE STATUS
 failed=""
 statuses=""
-for stage in views views-check signoff-start signoff own-checks own-faults; do
+# STAGES names the steps of make signoff, whose status files it reads
+stages=${STAGES:-views views-check signoff-start signoff own-checks own-faults}
+for stage in $stages; do
   code=$(cat "$build/$stage.status" 2>/dev/null || echo missing)
   statuses+="${statuses:+, }$stage $code"
   [ "$code" = 0 ] || failed+="${failed:+, }$stage"

@@ -465,8 +465,10 @@ The change is made on the routed database of release 1.1, as a script in stages 
 
 #. The unchanged synthesis script synthesizes the patched copy.
 #. ``eco/total/cones.py`` takes the fan-in cones of the new registers (the totals and their copies on ``aclk``) and of the changed ones (the read data flops) from that netlist. A cone stops at registers, macros and ports, and at the gates of units whose netlist the patch leaves as it was, which the database holds under the same names. It is tied to the database's nets by those names.
-#. ``eco/total/eco_place.tcl`` copies the cones in, reconnects the read data flops and removes the gates that then drive nothing. New registers become scan flops on their unit's clock gate, on existing leaves of its tree, and are stitched into one link of a chain of their own clock next to them. New cells are placed west of the bin-sum banks, beside the register unit, at the mean place of what they connect to, spread so that no 4 um square takes more than 60% of its free area, and legalized with every start cell locked, so that only new cells move. A start net whose driver lies east of the banks drives its new loads through a buffer beside the driver. Setup and slew are repaired on new cells and new nets, and hold on new nets and then on any net, never by changing a start cell. The global router, started before the first change, routes every new and changed net at the end.
+#. ``eco/total/eco_place.tcl`` copies the cones in, reconnects the read data flops and removes the gates that then drive nothing. New registers become scan flops on their unit's clock gate, on existing leaves of its tree, and are stitched into one link of a chain of their own clock next to them. A unit whose leaves all lie east of the new cells (each peak unit) spreads its new registers evenly over its leaves in bit order, and each register is placed towards the buffer of its leaf; other new registers join the nearest leaf with room. No leaf takes more than twice its sinks or 20. New cells are placed west of the bin-sum banks, beside the register unit, at the mean place of what they connect to, spread so that no 4 um square takes more than 60% of its free area, and legalized with every start cell locked, so that only new cells move. A start net whose driver lies east of the banks drives its new loads through a buffer beside the driver, and one that its new loads take over a slew or capacitance limit drives them through a buffer at their middle. Start nets whose pins changed are timed on estimated parasitics, not on their extraction, which knew nothing of the new loads. Setup and slew are repaired on new cells and new nets, and hold on new nets and then on any net, never by changing a start cell. The global router, started before the first change, routes every new and changed net at the end.
 #. ``eco/total/eco_route.tcl`` routes the nets whose pins changed, and the untouched nets whose wiring lies over a new cell, which the router must open to reach the new pins. Every other net loses its guides, which keeps its wires as they are.
-#. ``eco/total/eco_finish.tcl`` swaps the new cells to RVT by the rules of the threshold plan, returns start cells on paths under the setup floor to LVT, and writes the final views.
+#. ``eco/total/eco_extract.tcl`` extracts the routed database in a session that writes no database, since extraction drops the router's patches from the database in memory. Each later routed database is extracted the same way.
+#. ``eco/total/eco_fix.tcl`` mends the last misses on the routed database, in two passes that the route script routes again. The first, on the extraction of the route, gives a net over the slew floor a buffer beside its driver for its far loads, moves new registers over the clock slew floor to a nearer leaf of their gate, and repairs hold with the changed nets estimated. The second, on the extraction of the first, repairs hold on extracted parasitics.
+#. ``eco/total/eco_finish.tcl`` times the last routed database on its extraction, swaps the new cells to RVT by the rules of the threshold plan, returns start cells on paths under the setup floor and drivers of nets over the slew floor to LVT, and writes the final views.
 
 The ECO has its own sign-off configuration, whose ``[frozen]`` table names the database of release 1.1 and keeps ports, pins, pin order, outline, placement and clock tree, with only the removed gates and the added registers excepted. Release 1.2 must keep the timing targets of release 1.1 (setup +20 ps at SS, hold +10 ps at FF with inputs, clock insertion at most 350 ps and skew at most 80 ps) and standard-cell leakage at SS at most half that of release 1.0.1. The search time does not change.

@@ -29,3 +29,5 @@ signoff,release-1.1-clean-1,2026-12-26,25.4,0.0,10.7,0,0,23877,make signoff from
 signoff,release-1.1,2026-12-26,25.4,0.0,10.7,0,0,23877,make signoff from a clean clone of 20516d0; views byte for byte as committed; SIGNOFF PASS on 1.0.1 and on the ECO; --release SIGNOFF PASS (31 passed)
 eco,eco-total-1,2026-12-26,25.4,0.0,3.1,,0,24119,functional ECO of release 1.2 on the release 1.1 database; flow's own final report without the new nets' parasitics; 2323 new cells; 347 swept; 2662 touched and 1921 opened nets routed and 933 more changed by the router; 0 router violations
 signoff,signoff-total-1,2026-12-26,-278.8,,,,fail,24119,signoff/hampi_cpd_total.toml on eco-total-1; stopped before the verdict; function logic frozen placement power ir pass; slack fails on the totals adders; clock slew 94.5 ps at TT; routing LVS and DRC fail
+eco,eco-total-2,2026-12-26,25.2,0.0,13.0,,0,24121,second routed ECO of release 1.2; new nets named so the SPEF resolves; extraction in its own session; fix and hold passes on the routed database; 2349 new cells; 347 swept; route 2664 touched 1860 opened; fix 72 and 77; hold 2 and 2; 0 router violations
+signoff,signoff-total-2,2026-12-26,25.0,0.0,13.0,0,0,24121,signoff/hampi_cpd_total.toml --record on eco-total-2 with its views copied in for the run; 29 passed; clocks fail on one peak leaf of hypothesis 2 (72.5 ps against 60 at TT); own scripts and fault runs pass

@@ -184,13 +184,19 @@ def main():
             fail(f"constant {bit} on a cone pin")
         if bit in boundary:
             return boundary[bit]
-        return {"new": f"{args.prefix}{names.get(bit, 'n' + str(bit))}"}
+        return {"new": prefixed(names.get(bit, 'n' + str(bit)))}
+
+    # The prefix goes on the leaf, after the unit's path, as on cells. A prefix ahead of the path
+    # gives names that no reader of the SPEF resolves, since it takes the text before the last
+    # separator for an instance (STA-1650 on every new net of the first routed ECO).
+    def prefixed(name):
+        unit, _, leaf = name.rpartition("/")
+        return f"{unit}/{args.prefix}{leaf}" if unit else f"{args.prefix}{leaf}"
 
     new_cells = []
     for name in sorted(cone):
         cell = cells[name]
-        unit, _, leaf = name.rpartition("/")
-        instance = f"{unit}/{args.prefix}{leaf}" if unit else f"{args.prefix}{leaf}"
+        instance = prefixed(name)
         if instance in start:
             fail(f"new cell name {instance} is taken in the start")
         new_cells.append({"name": instance, "source": name, "master": cell["type"], "group": cell_group(name),

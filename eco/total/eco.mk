@@ -10,8 +10,10 @@ TOTAL_RTL = $(addprefix $(TOTAL_SRC)/,$(shell python3 -c 'import json, sys; prin
 
 SOURCES_total_synth = $(TOTAL_RTL) flow/synth.tcl flow/platform.tcl constraints/func.sdc
 SOURCES_total_cones := eco/total/cones.py eco/total/flatten.tcl eco/total/start_cells.tcl flow/platform.tcl
-SOURCES_total_place := eco/total/eco_place.tcl $(BACKEND_COMMON)
+SOURCES_total_place := eco/total/eco_place.tcl eco/total/eco_common.tcl eco/total/spef_without.py $(BACKEND_COMMON)
 SOURCES_total_route := eco/total/eco_route.tcl eco/total/open_nets.py $(BACKEND_COMMON)
+SOURCES_total_extract := eco/total/eco_extract.tcl $(BACKEND_COMMON)
+SOURCES_total_fix := eco/total/eco_fix.tcl eco/total/eco_common.tcl eco/total/open_nets.py eco/total/spef_without.py $(BACKEND_COMMON)
 SOURCES_total_finish := eco/total/eco_finish.tcl flow/vt_swap.tcl $(BACKEND_COMMON)
 
 .PHONY: eco-total eco-src
@@ -53,7 +55,37 @@ $(TOTAL_BUILD)/eco_route.odb: $(TOTAL_BUILD)/eco_place.odb $(STAMPS)/total_route
 	OUT_DIR=$(TOTAL_BUILD) ROUTE_THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -exit \
 	  -log $(TOTAL_BUILD)/logs/eco_route.log eco/total/eco_route.tcl
 
-$(TOTAL_BUILD)/final.odb $(TOTAL_BUILD)/final.def $(TOTAL_BUILD)/final.v &: $(TOTAL_BUILD)/eco_route.odb $(STAMPS)/total_finish.sha
+# Extraction in a session that writes no database, since extraction drops the router's patches: of
+# the route, and of the two passes of the fix
+$(TOTAL_BUILD)/eco_%_SS.spef $(TOTAL_BUILD)/eco_%_FF.spef: $(TOTAL_BUILD)/eco_%.odb $(STAMPS)/total_extract.sha
+	ECO_DB=eco_$* OUT_DIR=$(TOTAL_BUILD) openroad -no_init -exit -log $(TOTAL_BUILD)/logs/eco_extract_$*.log \
+	  eco/total/eco_extract.tcl
+
+# The last slew, clock slew and hold misses of the routed ECO, in two passes (eco/total/eco_fix.tcl):
+# fix on the route, hold on the fix. Each pass's changed nets are routed by the route script again,
+# and with nothing to mend the database passes through.
+$(TOTAL_BUILD)/eco_fix_place.odb: $(TOTAL_BUILD)/eco_route.odb $(TOTAL_BUILD)/eco_route_SS.spef \
+    $(TOTAL_BUILD)/eco_route_FF.spef $(STAMPS)/total_fix.sha
+	ECO_STAGE=fix OUT_DIR=$(TOTAL_BUILD) openroad -no_init -exit -log $(TOTAL_BUILD)/logs/eco_fix.log \
+	  eco/total/eco_fix.tcl
+
+$(TOTAL_BUILD)/eco_hold_place.odb: $(TOTAL_BUILD)/eco_fix.odb $(TOTAL_BUILD)/eco_fix_SS.spef \
+    $(TOTAL_BUILD)/eco_fix_FF.spef $(STAMPS)/total_fix.sha
+	ECO_STAGE=hold OUT_DIR=$(TOTAL_BUILD) openroad -no_init -exit -log $(TOTAL_BUILD)/logs/eco_hold.log \
+	  eco/total/eco_fix.tcl
+
+$(TOTAL_BUILD)/eco_fix.odb $(TOTAL_BUILD)/eco_hold.odb: $(TOTAL_BUILD)/eco_%.odb: $(TOTAL_BUILD)/eco_%_place.odb \
+    $(STAMPS)/total_route.sha
+	if [ "$$(wc -l < $(TOTAL_BUILD)/eco/$*_touched_nets.tsv)" -gt 1 ]; then \
+	  ECO_STAGE=$* OUT_DIR=$(TOTAL_BUILD) ROUTE_THREADS=$(ECO_ROUTE_THREADS) openroad -no_init -exit \
+	    -log $(TOTAL_BUILD)/logs/eco_$*_route.log eco/total/eco_route.tcl; \
+	else \
+	  printf 'net\treason\n' > $(TOTAL_BUILD)/eco/$*_rerouted_nets.tsv; \
+	  cp $(TOTAL_BUILD)/eco_$*_place.odb $@; \
+	fi
+
+$(TOTAL_BUILD)/final.odb $(TOTAL_BUILD)/final.def $(TOTAL_BUILD)/final.v &: $(TOTAL_BUILD)/eco_hold.odb \
+    $(TOTAL_BUILD)/eco_hold_SS.spef $(TOTAL_BUILD)/eco_hold_FF.spef $(STAMPS)/total_finish.sha
 	OUT_DIR=$(TOTAL_BUILD) openroad -no_init -exit -log $(TOTAL_BUILD)/logs/eco_finish.log eco/total/eco_finish.tcl
 
 $(TOTAL_BUILD)/final.gds: $(TOTAL_BUILD)/final.def $(STAMPS)/gds.sha

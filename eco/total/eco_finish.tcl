@@ -4,22 +4,18 @@ set started [clock seconds]
 set eco_dir $out_dir/eco
 
 # ROUTED ECO
-# Timed on its own extraction, with the port budgets from the mean arrival at FF, as in the
-# threshold swap of release 1.1.
-read_db $out_dir/eco_route.odb
+# Timed on its own extraction (eco/total/eco_extract.tcl, a session of its own), with the port
+# budgets from the mean arrival at FF, as in the threshold swap of release 1.1. The threshold swaps
+# keep every footprint, so the extraction stays valid for the final database.
+read_db $out_dir/eco_hold.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 read_corners
 source $rc_tcl
 set ::clock_tree_built 1
 set ::port_budget_corner FF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {SS FF} {
-  write_spef $out_dir/eco_route_$corner.spef
-}
-foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/eco_route_$corner.spef
+  read_spef -corner $corner $out_dir/eco_hold_$corner.spef
 }
 read_constraints constraints/func.sdc
 
@@ -53,8 +49,15 @@ foreach inst [$block getInsts] {
 set candidates {}
 set kept [dict create]
 set file [open $eco_dir/new_cells.tsv]
-while {[gets $file line] >= 0} {
-  if {[string match "instance\t*" $line]} continue
+set rows [split [read $file] \n]
+close $file
+foreach stage {fix hold} {
+  set file [open $eco_dir/${stage}_new_cells.tsv]
+  lappend rows {*}[lrange [split [read $file] \n] 1 end]
+  close $file
+}
+foreach line $rows {
+  if {$line eq "" || [string match "instance\t*" $line]} continue
   lassign [split $line \t] name master group
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -72,7 +75,6 @@ while {[gets $file line] >= 0} {
   }
   lappend candidates $inst
 }
-close $file
 vt_swap_log "[llength $candidates] new LVT logic cells can be swapped, kept: $kept"
 
 set start_slews [dict create]
@@ -130,6 +132,31 @@ for {set round 1} {$round <= 10} {incr round} {
   vt_swap_log "round $round: [llength $paths] paths under the setup floor, $count start cells back to LVT"
   if {!$count} break
 }
+
+# START CELLS ON NETS OVER THE SLEW FLOOR
+# Nets rerouted around the new cells can come out longer: in the first routed ECO a scan link of a
+# CORDIC register reached 341 ps at SS against the limit of 320. The drivers of such nets go back
+# from RVT to LVT, the same footprint, as above.
+for {set round 1} {$round <= 5} {incr round} {
+  set count 0
+  foreach row [limit_violators max_slew] {
+    set pin [lindex $row 0]
+    set inst [instance_of_pin $pin]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    if {$iterm eq "NULL"} continue
+    set drivers [expr {[$iterm isOutputSignal] ? [list $inst] : [net_drivers $iterm]}]
+    foreach driver $drivers {
+      set master [[$driver getMaster] getName]
+      if {[dict exists $restored [$driver getName]] || ![string match *_ASAP7_75t_R $master] || [regexp {^(TIE|ICG)} $master]} continue
+      swap_to $driver L
+      dict set restored [$driver getName] $master
+      incr count
+    }
+  }
+  vt_swap_log "slew round $round: $count drivers back to LVT"
+  if {!$count} break
+}
 set func_after [mode_figures]
 
 # REPORT
@@ -138,7 +165,7 @@ dict for {name reason} $reverted {
   dict incr reverted_by_reason $reason
 }
 set report [open $report_dir/eco_vt.rpt w]
-puts $report "Threshold plan of the new cells of $out_dir/eco_route.odb"
+puts $report "Threshold plan of the new cells of $out_dir/eco_hold.odb"
 puts $report [format "floors: setup >= %.1f ps at SS, hold >= %.1f ps (func) and %.1f ps (shift) at FF" \
   $setup_floor $hold_floor(func) $hold_floor(shift)]
 puts $report ""
@@ -164,10 +191,11 @@ dict for {reason count} $kept {
 close $report
 vt_swap_log "report written to $report_dir/eco_vt.rpt"
 
-# The ECO's new cells and nets over both passes, for the project's checks
+# The ECO's new cells and nets of the placement stage and the two passes of the fix, for the
+# project's checks
 set file [open $eco_dir/final_new_cells.tsv w]
 puts $file "instance\tmaster\tgroup"
-foreach list {new_cells} {
+foreach list {new_cells fix_new_cells hold_new_cells} {
   set rows [open $eco_dir/$list.tsv]
   gets $rows
   while {[gets $rows line] >= 0} {
@@ -191,9 +219,19 @@ while {[gets $rows line] >= 0} {
   }
 }
 close $rows
+foreach stage {fix hold} {
+  set rows [open $eco_dir/${stage}_touched_nets.tsv]
+  gets $rows
+  while {[gets $rows line] >= 0} {
+    lassign [split $line \t] name reason
+    if {$reason eq "new" && [$block findNet $name] ne "NULL"} {
+      puts $file "$name\t${stage}_pass"
+    }
+  }
+  close $rows
+}
 close $file
 
-file delete $out_dir/eco_route_SS.spef $out_dir/eco_route_FF.spef
 set_max_transition 320 [current_design]
 write_final_views
 vt_swap_log "done"

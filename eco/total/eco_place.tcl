@@ -11,6 +11,8 @@ proc eco_log {message} {
   flush stdout
 }
 
+source eco/total/eco_common.tcl
+
 # START DATABASE
 read_db $start_dir/final.odb
 set block [ord::get_db_block]
@@ -255,10 +257,6 @@ set west_limit [expr {$bank_west - 4.0 * $dbu}]
 # A start net whose driver lies east of the new cells would carry their loads across the bank on
 # the driver's own wire, which slowed the start's paths by up to 158 ps in the first routed trial.
 # Each such net gets a buffer beside its driver that drives the new loads alone.
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
 
 set isolation_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set pinned [dict create]
@@ -306,6 +304,50 @@ foreach inst $new_insts {
   dict set is_new [$inst getName] 1
 }
 
+
+# A unit whose leaves all lie east of the new cells' line (the peak units, in the channel between
+# the first pair of banks) spreads its new registers evenly over its leaves, in bit order by the
+# leaves' height, and each register is pulled towards its leaf. In the first routed ECO, new
+# registers went to the nearest leaf with room after placement, up to 70 um from its buffer, and
+# their clock pins had up to 94.5 ps of slew at TT against 60 ps.
+proc bit_index {name} {
+  if {[regexp {\\?\[([0-9]+)\\?\][^\[]*$} $name -> bit]} {
+    return $bit
+  }
+  return 0
+}
+set leaf_of [dict create]
+set leaf_pull [dict create]
+set flops_by_gate [dict create]
+foreach inst $new_flops {
+  dict lappend flops_by_gate [[dict get $flop_gate [$inst getName]] getName] $inst
+}
+dict for {gate_name flops} $flops_by_gate {
+  set gate [$block findInst $gate_name]
+  set leaves {}
+  set across 1
+  foreach leaf [clock_leaves $gate] {
+    lassign $leaf net sinks
+    set centre [net_driver_center $net]
+    if {[lindex $centre 0] <= $west_limit} {
+      set across 0
+    }
+    lappend leaves [list [lindex $centre 1] $net $sinks $centre]
+  }
+  if {!$across || ![llength $leaves]} continue
+  set leaves [lsort -real -index 0 $leaves]
+  set ordered [lsort -command {apply {{a b} {expr {[bit_index [$a getName]] - [bit_index [$b getName]]}}}} $flops]
+  set count [llength $leaves]
+  set index 0
+  foreach inst $ordered {
+    set leaf [lindex $leaves [expr {$index * $count / [llength $ordered]}]]
+    dict set leaf_of [$inst getName] [lindex $leaf 1]
+    dict set leaf_pull [$inst getName] [lindex $leaf 3]
+    incr index
+  }
+  eco_log "$gate_name: [llength $ordered] new registers spread over $count leaves east of the new cells"
+}
+
 set position [dict create]
 set fixed_pull [dict create]
 set neighbours [dict create]
@@ -328,6 +370,9 @@ foreach inst $new_insts {
         lappend fixed [inst_center $other_inst]
       }
     }
+  }
+  if {[dict exists $leaf_pull $name]} {
+    lappend fixed {*}[lrepeat 4 [dict get $leaf_pull $name]]
   }
   dict set fixed_pull $name $fixed
   dict set neighbours $name $movable
@@ -450,55 +495,10 @@ foreach inst $new_insts {
 set window [expr {int(3.0 * $dbu)}]
 set bin_size [expr {10 * $dbu}]
 set fill_removed {}
-proc remove_fill_near {insts} {
-  global block window bin_size fill_removed
-  set bins [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
-      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
-    lassign $area x0 y0 x1 y1
-    for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
-      for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
-        dict lappend bins $bx,$by $area
-      }
-    }
-  }
-  set removed 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE_SPACER"} continue
-    set box [$inst getBBox]
-    set key [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]
-    if {![dict exists $bins $key]} continue
-    foreach area [dict get $bins $key] {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        lappend fill_removed [list [$inst getName] [$master getName]]
-        odb::dbInst_destroy $inst
-        incr removed
-        break
-      }
-    }
-  }
-  return $removed
-}
 remove_fill_near $new_insts
 eco_log "[llength $fill_removed] fill cells taken out around the new cells"
 
 # Every start cell is locked, so that only new cells move
-proc lock_start {lock} {
-  global block start_insts
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_insts $name]} continue
-    if {$lock} {
-      $inst setPlacementStatus LOCKED
-    } else {
-      $inst setPlacementStatus [lindex [dict get $start_insts $name] 3]
-    }
-  }
-}
 lock_start 1
 detailed_placement -max_displacement {200 40}
 lock_start 0
@@ -506,48 +506,9 @@ check_placement -verbose
 eco_log "new cells legalized"
 
 # CLOCKS
-# A new register joins the nearest leaf of its unit's clock gate, and no leaf takes more than
-# twice its sinks or 20, whichever is more, so that no clock buffer is added.
-proc clock_leaves {gate} {
-  set leaves {}
-  set queue [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend queue [$output getNet]
-          }
-        }
-      } else {
-        incr sinks
-      }
-    }
-    if {$sinks} {
-      lappend leaves [list $net $sinks]
-    }
-  }
-  return $leaves
-}
-
-proc net_driver_center {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [inst_center [$iterm getInst]]
-    }
-  }
-  error "eco: clock net [$net getName] has no driver"
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
+# A new register joins the leaf that it was placed for, or else the nearest leaf of its unit's
+# clock gate, and no leaf takes more than twice its sinks or 20, whichever is more, so that no
+# clock buffer is added.
 set leaf_load [dict create]
 set leaf_limit [dict create]
 foreach inst $new_flops {
@@ -562,6 +523,12 @@ foreach inst $new_flops {
       dict set leaf_limit $key [expr {max(2 * $sinks, 20)}]
     }
     if {[dict get $leaf_load $key] >= [dict get $leaf_limit $key]} continue
+    if {[dict exists $leaf_of [$inst getName]]} {
+      if {[dict get $leaf_of [$inst getName]] eq $net} {
+        set best [list 0 $net]
+      }
+      continue
+    }
     set gap [distance $here [net_driver_center $net]]
     if {$best eq "" || $gap < [lindex $best 0]} {
       set best [list $gap $net]
@@ -725,13 +692,121 @@ foreach net $boundary_nets {
   $net setDoNotTouch 0
 }
 eco_log "[llength $boundary_nets] start nets gained loads"
+
+# Start nets whose pins changed are estimated like the new ones: their extracted parasitics knew
+# nothing of the new loads. In the first routed ECO they kept them, and an INVx1 of u_lag_accum
+# that drives an isolation buffer read 9.4 fF and 148 ps of slew routed against far less here.
+set file [open $eco_dir/reestimated_nets.txt w]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $start_nets $name]} continue
+  set changed [dict exists $lost_pins $name]
+  foreach iterm [$net getITerms] {
+    if {$changed} break
+    if {![dict exists $start_insts [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    puts $file $name
+  }
+}
+close $file
 estimate_parasitics -placement
 foreach corner {SS FF} {
-  read_spef -corner $corner $start_dir/final_$corner.spef
+  exec python3 eco/total/spef_without.py $start_dir/final_$corner.spef $eco_dir/reestimated_nets.txt \
+    $eco_dir/start_kept_$corner.spef >@ stdout
+  read_spef -corner $corner $eco_dir/start_kept_$corner.spef
+  file delete $eco_dir/start_kept_$corner.spef
 }
 eco_log "[summary_line patched]"
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_design
+
+# A start net that the new loads take over a slew or capacitance limit cannot be buffered by
+# repair_design while its start loads are untouchable (RSZ-3006). Its new loads move to a branch
+# behind a BUFx4f at their middle, which repair_design may then buffer as it likes.
+proc limit_violators {check} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -digits 2
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set split 0
+set is_boundary [dict create]
+foreach net $boundary_nets {
+  dict set is_boundary [$net getName] $net
+}
+proc split_net {net} {
+  global block is_boundary start_insts isolation_master split site_width row_height groups
+  if {![dict exists $is_boundary [$net getName]]} {
+    return 0
+  }
+  dict unset is_boundary [$net getName]
+  set new_loads {}
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal] && ![dict exists $start_insts [[$other getInst] getName]]} {
+      lappend new_loads $other
+    }
+  }
+  if {![llength $new_loads]} {
+    return 0
+  }
+  incr split
+  set buffer [odb::dbInst_create $block $isolation_master "eco_split_$split"]
+  set branch [odb::dbNet_create $block "eco_split_net_$split"]
+  set xs [lmap other $new_loads {lindex [inst_center [$other getInst]] 0}]
+  set ys [lmap other $new_loads {lindex [inst_center [$other getInst]] 1}]
+  $buffer setLocation [expr {int(([tcl::mathop::+ {*}$xs] / [llength $xs]) / $site_width) * $site_width}] \
+    [expr {int(([tcl::mathop::+ {*}$ys] / [llength $ys]) / $row_height) * $row_height}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach other $new_loads {
+    $other disconnect
+    $other connect $branch
+  }
+  dict set groups [$buffer getName] isolation
+  return 1
+}
+foreach pin [concat [limit_violators max_slew] [limit_violators max_capacitance]] {
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  if {![dict exists $by_name $inst_name]} continue
+  set iterm [[dict get $by_name $inst_name] findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  split_net [$iterm getNet]
+}
+eco_log "$split start nets over a limit with their new loads take a branch buffer"
+# repair_design may still stop on a start net that it would buffer for its length ahead of the
+# start's untouchable loads (RSZ-3006, with its name): that net is held as it is, and the repair
+# runs again. The sign-off run judges its slew and capacitance.
+set held_nets {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {repair_design} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt > 20 || ![regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $output -> net_name]} {
+    error $message
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [db_name [string map {\\ {}} $net_name]]]
+  }
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    error $message
+  }
+  $net setDoNotTouch 1
+  lappend held_nets $net_name
+}
+eco_log "[llength $held_nets] start nets that repair_design would buffer ahead of untouchable loads keep their\
+wiring: [join $held_nets {, }]"
 foreach net $boundary_nets {
   $net setDoNotTouch 1
 }

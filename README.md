@@ -8,14 +8,15 @@ The picture is the routed design of run route-4: the five 128x64 register files 
 
 ## Release 1.2 (in progress)
 
-Release 1.2 adds TOTAL_h, the sum of the 3,840 bin sums of each hypothesis at the end of pass 1, so that software can test for a cell with the peak-to-average ratio 3,840 x VALUE / TOTAL, which does not depend on the received level. It is a functional ECO on the routed database of release 1.1 (specification, Functional ECO). The release sources stay as frozen; the RTL, model, case generator and cases, bench and the new text of the specification and interface description are patches in `eco/total`, which `make eco-src` applies to a copy in `build/hampi_cpd_total/src`. `make eco-total` resynthesizes the copy with the unchanged synthesis script, copies the fan-in cones of the new and changed registers into the routed database of release 1.1, places the new cells with every start cell locked, routes the changed nets and the nets over new cells while every other net keeps its wires, and swaps the new cells to RVT by the rules of release 1.1. `signoff/hampi_cpd_total.toml` judges the patched copy and the ECO, with a `[frozen]` table on release 1.1, and `make signoff-total` runs it with the project's scripts on the ECO. The run record eco-total-1 gives the trials and their findings.
+Release 1.2 adds TOTAL_h, the sum of the 3,840 bin sums of each hypothesis at the end of pass 1, so that software can test for a cell with the peak-to-average ratio 3,840 x VALUE / TOTAL, which does not depend on the received level. It is a functional ECO on the routed database of release 1.1 (specification, Functional ECO). The release sources stay as frozen; the RTL, model, case generator and cases, bench and the new text of the specification and interface description are patches in `eco/total`, which `make eco-src` applies to a copy in `build/hampi_cpd_total/src`. `make eco-total` resynthesizes the copy with the unchanged synthesis script, copies the fan-in cones of the new and changed registers into the routed database of release 1.1, places the new cells with every start cell locked, routes the changed nets and the nets over new cells while every other net keeps its wires, mends the last slew, clock slew and hold misses on the routed database in two more routed passes, and swaps the new cells to RVT by the rules of release 1.1. `signoff/hampi_cpd_total.toml` judges the patched copy and the ECO, with a `[frozen]` table on release 1.1, and `make signoff-total` runs it with the project's scripts on the ECO. The run records eco-total-1 and eco-total-2 give the trials and their findings.
 
-Release 1.2 is not signed off, and the targets table, the views in `views/` and `make signoff` are still those of release 1.1. On the routed ECO of run eco-total-1, built by the scripts of the commit that adds that record, the sign-off command (run signoff-total-1) passed the function, logic and most layout checks and failed setup, clock slew, slew, routing, DRC and LVS:
+Release 1.2 is not signed off, and the targets table, the views in `views/` and `make signoff` are still those of release 1.1. The second routed ECO (run eco-total-2), built by the scripts of the commit that adds its record, passes every check of the sign-off command but one (run signoff-total-2):
 
 - Function: the patched bench passes all twelve runs on the patched RTL and on both netlists, with coverage and mutants passing (the saturating arm of the total excluded with its reason), and at `N_HYP` = 2 (`make bench-nhyp2-total`). A second mutant draw from the changed modules (`signoff/hampi_cpd_total_new_logic.toml`) catches 27 of 30 and 19 of 20 (verification notes, Release 1.2). The search time stays 32,054 cycles.
-- Logic: equivalence with the resynthesized netlist, structure and crossings pass, and the `[frozen]` check passes with only the 347 swept gates and the 186 new registers excepted.
-- Project scripts at SS: the clock gates that gained registers stay within the limits (the peak gates' skew rose from about 4 to about 30 ps, the results gate's from 9.0 to 17.9 ps, insertion up to 300.7 ps), the scan flush passes on the ECO's netlist (7,414 flops), and standard-cell leakage is 25.3% of release 1.0.1's.
-- Open: setup at SS is -278.8 ps on the totals' adders, whose inputs cross the first bin-sum bank and whose new nets the ECO's own timing could not read; hold at FF is +3.1 ps on a start path into a peak unit whose clock leaves gained registers; clock slew at TT reaches 94.5 ps against 60 ps on those leaves; and the final stage dropped the router's patches, which leaves minimum-area and spacing markers, DRC corner-spacing markers and 8 wires missing from the GDS. The run record gives the next step for each.
+- Logic and layout: equivalence with the resynthesized netlist, structure, crossings, `[frozen]` (only the 347 swept gates and the 186 new registers excepted), routing, DRC, LVS, placement, grid, IR, electrical limits and power pass. The ECO's views, built by `make views` and read back by `make views-check`, were compared by the rebuilt check in that run; they are not committed.
+- Timing: setup at SS +25.0 ps and hold at FF +13.0 ps, against the targets of +20 and +10 ps. Standard-cell leakage at SS is 25.9% of release 1.0.1's, `power_mw` 85.98 at TT with 0.139 mW in the new cells, insertion at most 299.7 ps and skew 58.5 ps (clk, SS).
+- Open: clock slew at TT on the ten new registers of one clock leaf of the peak unit of hypothesis 2, up to 72.5 ps against 60 ps. The leaf's buffer sits in the channel between the first pair of bin-sum banks and its new registers west of the bank, and the fix stage had moved two more registers onto it. Every other leaf is under 42 ps. The run record eco-total-2 gives the cause and the next step (a stronger pull of each register towards its leaf in placement).
+- The project's scripts on the ECO (clock gates, placement and power of the new cells, loop slack, scan flush, leakage, SLVT share) are in the run record; the views of 1.2, the clean `make signoff` and `signoff run --release` of 1.2 were not run.
 
 ## Release 1.1
 

@@ -111,23 +111,35 @@ bench-nhyp2-total: eco-src
 	$(TOTAL_SRC)/tests/bench_nhyp2.sh $(CURDIR)/build/nhyp2_total
 
 # SIGN-OFF
-# Everything from a clean build to GDS, the leakage ECO of release 1.1, the hand-off views of the
-# release and their read-back, then the sign-off command on release 1.0.1 and on release 1.1, each
-# with its own configuration, and the project's own scripts on release 1.1. The views come before
-# the sign-off command, which compares the committed views with the ones just built. Every step runs
-# even after a miss, and the target fails if any of them failed.
+# Everything from a clean build to GDS, the leakage ECO of release 1.1, the functional ECO of
+# release 1.2 on it, the hand-off views of release 1.2 and their read-back, then the sign-off command
+# on release 1.0.1 and on release 1.2, each with its own configuration, and the project's own
+# scripts on release 1.2: those of every release, and those of the functional ECO (make eco-checks,
+# make eco-faults). Release 1.1 is the ECO's start and the [frozen] table of release 1.2 names it;
+# its own configuration, signoff/hampi_cpd_vt.toml, signed it off at its release commit. The views
+# come before the sign-off command, which compares the committed views with the ones just built.
+# Every step runs even after a miss, and the target fails if any of them failed.
 VT_CONFIG := signoff/hampi_cpd_vt.toml
 TOTAL_CONFIG := signoff/hampi_cpd_total.toml
-ECO_CONFIG := $(VT_CONFIG)
+ECO_CONFIG := $(TOTAL_CONFIG)
+SIGNOFF_STAGES := views views-check signoff-start signoff own-checks own-faults eco-checks eco-faults
 
-signoff: $(BUILD)/final.gds $(RELEASE)/final.gds
-	$(MAKE) views; echo $$? > $(RELEASE)/views.status
-	$(MAKE) views-check; echo $$? > $(RELEASE)/views-check.status
-	signoff run $(SIGNOFF_CONFIG); echo $$? > $(RELEASE)/signoff-start.status
-	signoff run $(ECO_CONFIG); echo $$? > $(RELEASE)/signoff.status
-	$(MAKE) own-checks; echo $$? > $(RELEASE)/own-checks.status
-	$(MAKE) own-faults; echo $$? > $(RELEASE)/own-faults.status
-	checks/open_misses.sh $(RELEASE)
+# The sign-off of release 1.0.1 runs beside the rest, with its output in a log that is printed at
+# the end.
+signoff: $(BUILD)/final.gds $(VT_BUILD)/final.gds $(RELEASE)/final.gds
+	mkdir -p $(RELEASE)/logs
+	{ signoff run $(SIGNOFF_CONFIG) > $(RELEASE)/logs/signoff_start.log 2>&1; \
+	  echo $$? > $(RELEASE)/signoff-start.status; } & \
+	$(MAKE) views; echo $$? > $(RELEASE)/views.status; \
+	$(MAKE) views-check; echo $$? > $(RELEASE)/views-check.status; \
+	signoff run $(ECO_CONFIG); echo $$? > $(RELEASE)/signoff.status; \
+	$(MAKE) own-checks; echo $$? > $(RELEASE)/own-checks.status; \
+	$(MAKE) own-faults; echo $$? > $(RELEASE)/own-faults.status; \
+	$(MAKE) eco-checks; echo $$? > $(RELEASE)/eco-checks.status; \
+	$(MAKE) eco-faults; echo $$? > $(RELEASE)/eco-faults.status; \
+	wait; \
+	cat $(RELEASE)/logs/signoff_start.log
+	STAGES="$(SIGNOFF_STAGES)" checks/open_misses.sh $(RELEASE)
 
 # The floorplan is that of release 1.0.1, and the leakage at SS is measured on both databases
 own-checks: $(RELEASE)/final.odb
@@ -156,7 +168,8 @@ own-faults: $(RELEASE)/final.odb
 # that gained registers on release 1.1 and on the ECO, the new cells' placement and power (from the
 # sign-off run's report of each instance), the loop slack, the scan flush on the ECO's netlist, the
 # four-state reset run on the patched RTL and the leakage at SS against release 1.0.1, each with its
-# fault run. Not part of make signoff until release 1.2 is signed off.
+# fault run. make signoff runs eco-checks and eco-faults after the sign-off command; make
+# signoff-total runs them with the sign-off command of release 1.2 alone.
 ECO_GATES := u_regs/u_results_gate.u_icg g_hypothesis[0].u_peak/u_clock_gate.u_icg \
   g_hypothesis[1].u_peak/u_clock_gate.u_icg g_hypothesis[2].u_peak/u_clock_gate.u_icg
 

@@ -193,4 +193,4 @@ The plan for release 1.2 (TOTAL_h, the sum of the bin sums, as a functional ECO 
      - The clock tree script reports per clock, not per gate, ``power_mw`` is one figure, and ``cells_moved`` is 0 by construction once every start cell is locked, so three targets had no script that measures them.
      - moderate
      - The clock tree script reports sinks, insertion and skew under named gates on both databases, the new cells' power is summed from the sign-off run's report of each instance, and the placement of the new cells is reported by net length and cone span.
-     - ``checks/clock_tree.tcl`` with ``GATES``, ``checks/eco_power.py``, ``checks/eco_placement.tcl`` and their fault runs (``checks/eco_faults.sh``), in ``make signoff-total`` (``make eco-checks``, ``make eco-faults``)
+     - ``checks/clock_tree.tcl`` with ``GATES``, ``checks/eco_power.py``, ``checks/eco_placement.tcl`` and their fault runs (``checks/eco_faults.sh``), in ``make signoff`` and ``make signoff-total`` (``make eco-checks``, ``make eco-faults``); figures in run eco-total-3

@@ -31,3 +31,5 @@ eco,eco-total-1,2026-12-26,25.4,0.0,3.1,,0,24119,functional ECO of release 1.2 o
 signoff,signoff-total-1,2026-12-26,-278.8,,,,fail,24119,signoff/hampi_cpd_total.toml on eco-total-1; stopped before the verdict; function logic frozen placement power ir pass; slack fails on the totals adders; clock slew 94.5 ps at TT; routing LVS and DRC fail
 eco,eco-total-2,2026-12-26,25.2,0.0,13.0,,0,24121,second routed ECO of release 1.2; new nets named so the SPEF resolves; extraction in its own session; fix and hold passes on the routed database; 2349 new cells; 347 swept; route 2664 touched 1860 opened; fix 72 and 77; hold 2 and 2; 0 router violations
 signoff,signoff-total-2,2026-12-26,25.0,0.0,13.0,0,0,24121,signoff/hampi_cpd_total.toml --record on eco-total-2 with its views copied in for the run; 29 passed; clocks fail on one peak leaf of hypothesis 2 (72.5 ps against 60 at TT); own scripts and fault runs pass
+eco,eco-total-3,2026-12-26,25.2,0.0,14.1,,0,24121,third routed ECO of release 1.2; new registers pulled to their clock leaves with twelve times a pin's weight; no register over the clock slew floor after the route; 2358 new cells; 347 swept; route 2673 touched 1867 opened; fix 67 and 69; hold 2 and 3; 0 router violations
+signoff,signoff-total-3,2026-12-26,25.2,0.0,14.1,0,0,24121,signoff/hampi_cpd_total.toml --record on eco-total-3 with the views of 1.2 committed and rebuilt; SIGNOFF PASS (30 passed); clock slew 48.7 ps at TT; own scripts and fault runs pass

@@ -12,6 +12,19 @@ hampi_cpd,setup_slack_ns,0.056412
 hampi_cpd,synth_cells,64315
 hampi_cpd,timed_endpoints,37232
 hampi_cpd,wire_length_um,274523
+hampi_cpd_total,bench_search_cycles,32054
+hampi_cpd_total,cell_area_um2,9012.71
+hampi_cpd_total,core_area_um2,42958.3
+hampi_cpd_total,die_area_um2,44801.7
+hampi_cpd_total,excepted_endpoints,0
+hampi_cpd_total,exceptions,1
+hampi_cpd_total,hold_slack_ns,0.014087
+hampi_cpd_total,period_ns,1.01725
+hampi_cpd_total,power_mw,85.9753
+hampi_cpd_total,setup_slack_ns,0.02523
+hampi_cpd_total,synth_cells,66457
+hampi_cpd_total,timed_endpoints,38162
+hampi_cpd_total,wire_length_um,308556
 hampi_cpd_vt,bench_search_cycles,32054
 hampi_cpd_vt,cell_area_um2,8768.18
 hampi_cpd_vt,core_area_um2,42958.3

@@ -27,14 +27,5 @@ min = 0.010
 figure = "power_mw"
 max = 87.32
 
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/hampi_cpd_vt/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/hampi_cpd_vt/views/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "build/hampi_cpd_vt/views/*.sdc"
+# The committed views are those of the newest release, 1.2, and its configuration lists them as
+# rebuilt. The views of release 1.1 stay in the history at its release commit.

@@ -307,9 +307,11 @@ foreach inst $new_insts {
 
 # A unit whose leaves all lie east of the new cells' line (the peak units, in the channel between
 # the first pair of banks) spreads its new registers evenly over its leaves, in bit order by the
-# leaves' height, and each register is pulled towards its leaf. In the first routed ECO, new
-# registers went to the nearest leaf with room after placement, up to 70 um from its buffer, and
-# their clock pins had up to 94.5 ps of slew at TT against 60 ps.
+# leaves' height, and each register is pulled towards its leaf, with twelve times the weight of a
+# pin. In the first routed ECO, new registers went to the nearest leaf with room after placement, up
+# to 70 um from its buffer, and their clock pins had up to 94.5 ps of slew at TT against 60 ps. With
+# four times the weight, the carry chain of hypothesis 2 drew four registers 10 um below their leaf,
+# which then reached 71.6 ps (run eco-total-2).
 proc bit_index {name} {
   if {[regexp {\\?\[([0-9]+)\\?\][^\[]*$} $name -> bit]} {
     return $bit
@@ -372,7 +374,7 @@ foreach inst $new_insts {
     }
   }
   if {[dict exists $leaf_pull $name]} {
-    lappend fixed {*}[lrepeat 4 [dict get $leaf_pull $name]]
+    lappend fixed {*}[lrepeat 12 [dict get $leaf_pull $name]]
   }
   dict set fixed_pull $name $fixed
   dict set neighbours $name $movable

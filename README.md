@@ -6,17 +6,17 @@ Hampi-CPD is the cyclic-prefix timing and frequency acquisition engine of an LTE
 
 The picture is the routed design of run route-4: the five 128x64 register files in a column at the west edge, the two pairs of 2048x39 bin-sum banks at the east edge, the datapath between them, and the M7 supply pins running north-south.
 
-## Release 1.2 (in progress)
+## Release 1.2 (signed off on its build; release runs pending)
 
-Release 1.2 adds TOTAL_h, the sum of the 3,840 bin sums of each hypothesis at the end of pass 1, so that software can test for a cell with the peak-to-average ratio 3,840 x VALUE / TOTAL, which does not depend on the received level. It is a functional ECO on the routed database of release 1.1 (specification, Functional ECO). The release sources stay as frozen; the RTL, model, case generator and cases, bench and the new text of the specification and interface description are patches in `eco/total`, which `make eco-src` applies to a copy in `build/hampi_cpd_total/src`. `make eco-total` resynthesizes the copy with the unchanged synthesis script, copies the fan-in cones of the new and changed registers into the routed database of release 1.1, places the new cells with every start cell locked, routes the changed nets and the nets over new cells while every other net keeps its wires, mends the last slew, clock slew and hold misses on the routed database in two more routed passes, and swaps the new cells to RVT by the rules of release 1.1. `signoff/hampi_cpd_total.toml` judges the patched copy and the ECO, with a `[frozen]` table on release 1.1, and `make signoff-total` runs it with the project's scripts on the ECO. The run records eco-total-1 and eco-total-2 give the trials and their findings.
+Release 1.2 adds TOTAL_h, the sum of the 3,840 bin sums of each hypothesis at the end of pass 1, so that software can test for a cell with the peak-to-average ratio 3,840 x VALUE / TOTAL, which does not depend on the received level. It is a functional ECO on the routed database of release 1.1 (specification, Functional ECO). The release sources stay as frozen; the RTL, model, case generator and cases, bench and the new text of the specification and interface description are patches in `eco/total`, which `make eco-src` applies to a copy in `build/hampi_cpd_total/src`. `make eco-total` resynthesizes the copy with the unchanged synthesis script, copies the fan-in cones of the new and changed registers into the routed database of release 1.1, places the new cells with every start cell locked, routes the changed nets and the nets over new cells while every other net keeps its wires, mends the last slew, clock slew and hold misses on the routed database in two more routed passes, and swaps the new cells to RVT by the rules of release 1.1. `signoff/hampi_cpd_total.toml` judges the patched copy and the ECO, with a `[frozen]` table on release 1.1. The run records eco-total-1, eco-total-2 and eco-total-3 give the three routed ECOs and their findings.
 
-Release 1.2 is not signed off, and the targets table, the views in `views/` and `make signoff` are still those of release 1.1. The second routed ECO (run eco-total-2), built by the scripts of the commit that adds its record, passes every check of the sign-off command but one (run signoff-total-2):
+On the third routed ECO (run eco-total-3), built by the scripts of the commit that adds its record, `signoff run signoff/hampi_cpd_total.toml --record` gave SIGNOFF PASS with 30 checks passed and the committed views of release 1.2 rebuilt (run signoff-total-3), and the project's scripts and fault runs pass. `make signoff`, `views/` and the `[[rebuilt]]` rows now serve release 1.2. The clean `make signoff` of the release commit and `signoff run signoff/hampi_cpd_total.toml --release` on its build have not been run, so release 1.2 is not yet released. The figures below and in the targets table are from runs signoff-total-3 and eco-total-3.
 
-- Function: the patched bench passes all twelve runs on the patched RTL and on both netlists, with coverage and mutants passing (the saturating arm of the total excluded with its reason), and at `N_HYP` = 2 (`make bench-nhyp2-total`). A second mutant draw from the changed modules (`signoff/hampi_cpd_total_new_logic.toml`) catches 27 of 30 and 19 of 20 (verification notes, Release 1.2). The search time stays 32,054 cycles.
-- Logic and layout: equivalence with the resynthesized netlist, structure, crossings, `[frozen]` (only the 347 swept gates and the 186 new registers excepted), routing, DRC, LVS, placement, grid, IR, electrical limits and power pass. The ECO's views, built by `make views` and read back by `make views-check`, were compared by the rebuilt check in that run; they are not committed.
-- Timing: setup at SS +25.0 ps and hold at FF +13.0 ps, against the targets of +20 and +10 ps. Standard-cell leakage at SS is 25.9% of release 1.0.1's, `power_mw` 85.98 at TT with 0.139 mW in the new cells, insertion at most 299.7 ps and skew 58.5 ps (clk, SS).
-- Open: clock slew at TT on the ten new registers of one clock leaf of the peak unit of hypothesis 2, up to 72.5 ps against 60 ps. The leaf's buffer sits in the channel between the first pair of bin-sum banks and its new registers west of the bank, and the fix stage had moved two more registers onto it. Every other leaf is under 42 ps. The run record eco-total-2 gives the cause and the next step (a stronger pull of each register towards its leaf in placement).
-- The project's scripts on the ECO (clock gates, placement and power of the new cells, loop slack, scan flush, leakage, SLVT share) are in the run record; the views of 1.2, the clean `make signoff` and `signoff run --release` of 1.2 were not run.
+- Function: the patched bench passes all twelve runs on the patched RTL and on both netlists, coverage is 99.5% of lines and 99.4% of branches (the saturating arms excluded with their reasons), mutants 26 of 30 and 17 of 20, and the bench passes at `N_HYP` = 2 (`make bench-nhyp2-total`). A second mutant draw from the changed modules (`signoff/hampi_cpd_total_new_logic.toml`) catches 27 of 30 and 19 of 20 (verification notes, Release 1.2). The search time stays 32,054 cycles.
+- Logic and layout: equivalence with the resynthesized netlist, structure, crossings, `[frozen]` (2,358 cells added, 347 removed, 145 start cells swapped in threshold, 0 moved, 5,669 nets rerouted; only the swept gates and the 186 new registers excepted), routing, DRC, LVS, placement, grid, IR and power pass.
+- Timing: setup at SS +25.2 ps and hold at FF +14.1 ps (targets +20 and +10 ps), every input at least +23.6 ps of hold at FF, clock slew at most 48.7 ps at TT (limit 60), insertion at most 301.4 ps and skew at most 60.2 ps (clk at SS).
+- Power: 85.98 mW at TT on the workload, of which 0.14 mW in the new cells; standard-cell leakage at SS is 26.0% of release 1.0.1's.
+- Open: `outline_aspect`, as for release 1.1. The clean `make signoff` and the `--release` run of 1.2.
 
 ## Release 1.1
 
@@ -61,34 +61,38 @@ Release 1.0 is the routed design of run route-4, built by the flow of commit `c9
 
 ## Targets and results
 
-The figures are those of release 1.1.
+The figures are those of release 1.2 on its build (runs signoff-total-3 and eco-total-3), with release 1.1's beside them where the ECO changed them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 983.04 MHz (1017.25 ps) at SS, 5% OCV, 30 ps setup uncertainty | +25.4 ps worst setup slack, routed and extracted (+56.4 ps before the swap) | signoff-vt-1 |
-| hold, SS, TT and FF | no negative slack | +10.7 ps at FF, +20.8 ps at TT, +35.7 ps at SS | signoff-vt-1 |
-| hold at the input ports, FF, both modes | at least 10 ps | +23.8 ps (`scan_in[0]`) | vt-swap-1 |
-| AXI4-Lite clock | 491.52 MHz (2034.5 ps) | +91.0 ps worst setup slack of the aclk path group at SS (`rst_n` into an aclk register), routed and extracted | signoff-vt-1 |
-| scan shift | 100 MHz, `scan_en` timed | +4.43 ns setup at SS (`scan_en`); hold as above | signoff-vt-1 |
-| running-sum loop slack | reported on the final database | +271.6 ps at SS, extracted (+458.9 ps before the swap) | vt-swap-1 |
-| search time, P = 4, both passes | under 33,000 cycles | 32,054 cycles | signoff-vt-1 (bench workload) |
-| clock insertion delay, both clocks, SS and FF | at most 350 ps | clk 297.9 ps at SS, 195.0 ps at FF; aclk 272.7 ps at SS, 164.3 ps at FF | vt-swap-1 |
-| clock skew, both clocks, SS and FF | at most 80 ps | clk 57.7 ps at SS, 49.8 ps at FF; aclk 9.0 and 8.5 ps | vt-swap-1 |
-| mean insertion, aclk against clk | within 80 ps | 10.4 ps at SS, 15.7 ps at FF | vt-swap-1 |
-| DRC, LVS, routing | clean | pass, 0 router violations | signoff-vt-1 |
-| power, workload | reported, not above release 1.0.1 (87.32 mW) | 85.83 mW at TT (56.53 mW in the macros) | signoff-vt-1 |
-| standard-cell leakage at SS, 100 C | at most half of release 1.0.1 | 161.1 uW against 651.8 uW (24.7%), static | vt-swap-1 |
-| leakage at TT | reported | 1.174 mW, of which 0.014 mW in standard cells (1.231 and 0.071 mW before the swap) | signoff-vt-1 |
-| static IR drop | 3% per rail | 1.64% VDD, 1.60% VSS at the feed points of an assumed M8 grid | signoff-vt-1 |
-| starting utilization | 54% | 53.6% before taps at the floorplan, 55.6% routed (fill and decap aside) | route-4, signoff-vt-1 |
-| die | fixed at RTL freeze, 44,790 to 44,810 um2 | 256.068 x 174.96 um, 44,801.7 um2 | signoff-vt-1 |
-| outline | about 1.6:1 (1.52 to 1.68), long side east-west | 251.748 x 170.64 um core, 1.475:1, open | signoff-vt-1 |
-| SLVT share | at most 28% of cells | 0% (one cell) | vt-swap-1 |
-| threshold mix | reported | 4,957 LVT, 59,919 RVT and 1 SLVT cells; 8.5%, 91.5% and 0.0% of cell area | vt-swap-1 |
-| cells | about 62,000 placed at `N_HYP` = 3 (about 48,000 at `N_HYP` = 2), at most 96,000 | 61,629 placed, 64,877 routed, 59,609 as the size check counts them (buffers and ties aside) | route-4, signoff-vt-1 |
-| timing views against flat timing | no port better, none more than 10 ps worse | within 0.002 ps on every port, both modes, SS and FF | vt-swap-1 |
-| line and branch coverage | at least 90% | 99.5% and 98.8% | signoff-vt-1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.1 with the committed views rebuilt, and on release 1.0.1 | signoff-vt-1, release-1.1 |
+| TOTAL_h on every case, against the model | bit-exact | all twelve bench runs of the patched bench pass on the patched RTL and on both netlists | signoff-total-3 |
+| core clock | 983.04 MHz (1017.25 ps) at SS, 5% OCV, 30 ps setup uncertainty; at least +20 ps for release 1.2 | +25.2 ps worst setup slack, routed and extracted (+25.4 ps in release 1.1) | signoff-total-3 |
+| hold, SS, TT and FF | no negative slack; at least +10 ps at FF for release 1.2 | +14.1 ps at FF, +23.6 ps at TT, +39.4 ps at SS (+10.7 ps at FF in release 1.1) | signoff-total-3 |
+| hold at the input ports, FF, both modes | at least 10 ps | +23.6 ps (`axi_arvalid`) | signoff-total-3 (`make views-check`) |
+| AXI4-Lite clock | 491.52 MHz (2034.5 ps) | setup met at SS in both modes; the worst setup path of the run starts at `rst_n` | signoff-total-3 |
+| scan shift | 100 MHz, `scan_en` timed | +4.44 ns setup at SS (`scan_en`); hold as above | signoff-total-3 |
+| running-sum loop slack | reported on the final database | +271.6 ps at SS, extracted | eco-total-3 |
+| search time, P = 4, both passes | under 33,000 cycles, unchanged by release 1.2 | 32,054 cycles | signoff-total-3 (bench workload) |
+| clock insertion delay, both clocks, SS and FF | at most 350 ps | clk 301.4 ps at SS, 197.0 ps at FF; aclk 281.5 ps at SS, 170.0 ps at FF | eco-total-3 |
+| clock skew, both clocks, SS and FF | at most 80 ps | clk 60.2 ps at SS, 51.1 ps at FF; aclk 16.2 and 13.4 ps | eco-total-3 |
+| clock gates that gained registers | sinks, insertion and skew before and after | results gate 132 to 225 sinks, each peak gate 31 to 62; see the run record | eco-total-3 |
+| clock slew at the registers | at most 60 ps at TT | 48.7 ps (a total register of hypothesis 2) | signoff-total-3 |
+| mean insertion, aclk against clk | within 80 ps | 7.8 ps at SS, 14.0 ps at FF | eco-total-3 |
+| DRC, LVS, routing | clean | pass, 0 router violations in each routed pass | signoff-total-3 |
+| power, workload | reported, not above release 1.0.1 (87.32 mW) | 85.98 mW at TT (85.83 mW in release 1.1), of which the new cells take 0.14 mW | signoff-total-3 |
+| standard-cell leakage at SS, 100 C | at most half of release 1.0.1 | 169.3 uW against 651.8 uW (26.0%), static | eco-total-3 |
+| static IR drop | 3% per rail | 1.64% VDD, 1.60% VSS at the feed points of an assumed M8 grid | signoff-total-3 |
+| cells added and removed, nets rerouted | reported, no start cell moves | 2,358 added, 347 removed, 145 start cells swapped in threshold, 0 moved, 5,669 nets rerouted | signoff-total-3 |
+| placement of the new cells | the longest new net and the span of each cone, with a picture | see the run record and `runs/eco-total-3-region.png` | eco-total-3 |
+| starting utilization | 54% | 53.6% before taps at the floorplan, 56.2% placed (fill and decap aside) | route-4, eco-total-3 |
+| die | fixed at RTL freeze, 44,790 to 44,810 um2 | 256.068 x 174.96 um, 44,801.7 um2 | signoff-total-3 |
+| outline | about 1.6:1 (1.52 to 1.68), long side east-west | 251.748 x 170.64 um core, 1.475:1, open | signoff-total-3 |
+| SLVT share | at most 28% of cells | 0% (one cell) | eco-total-3 |
+| threshold mix | reported | 5,498 LVT, 61,389 RVT and 1 SLVT cells | eco-total-3 |
+| cells | about 62,000 placed at `N_HYP` = 3 (about 48,000 at `N_HYP` = 2), at most 96,000 | 66,888 routed, 61,576 as the size check counts them (buffers and ties aside) | signoff-total-3 |
+| timing views against flat timing | no port better, none more than 10 ps worse | within 0.002 ps on every port, both modes, SS and FF | eco-total-3 (`make views-check`) |
+| line and branch coverage | at least 90% | 99.5% and 99.4% | signoff-total-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.2 with the committed views rebuilt; the `--release` run of 1.2 is pending | signoff-total-3 |
 
 ## Tools
 
@@ -102,7 +106,7 @@ make ci
 
 This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the same on the patched copy of release 1.2 (`make eco-src`, its model's tests, `signoff/hampi_cpd_total.toml` and the mutant draw from the changed modules, `signoff/hampi_cpd_total_new_logic.toml`), the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes (18 minutes in a clean clone with an empty HOME).
 
-`make signoff` rebuilds everything to GDS, runs the leakage ECO (`make vt-swap`), builds the hand-off views of release 1.1 and reads them back (`make views`, `make views-check`), and then runs the sign-off command on release 1.0.1 (`signoff/hampi_cpd.toml`) and on release 1.1 (`signoff/hampi_cpd_vt.toml`), the project's own scripts on release 1.1 (`make own-checks`) and their fault runs (`make own-faults`). It prints each listed miss as open and fails if any of the six steps fails. From an empty build folder it took about two hours on 15 cores (run release-1.1). Detailed routing runs at four threads, and the ECO's at eight, pinned because routing repeats exactly only at a fixed thread count. `make signoff-total` builds release 1.2 on top and runs `signoff/hampi_cpd_total.toml` and the project's scripts on it (`make eco-checks`, `make eco-faults`). `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2, and `make bench-nhyp2-total` does the same on the patched copy (not in CI, about a minute each).
+`make signoff` rebuilds everything to GDS, runs the leakage ECO of release 1.1 (`make vt-swap`) and the functional ECO of release 1.2 on it (`make eco-total`), builds the hand-off views of release 1.2 and reads them back (`make views`, `make views-check`), and then runs the sign-off command on release 1.0.1 (`signoff/hampi_cpd.toml`, beside the rest) and on release 1.2 (`signoff/hampi_cpd_total.toml`), the project's own scripts on release 1.2 (`make own-checks`, `make eco-checks`) and their fault runs (`make own-faults`, `make eco-faults`). It prints each listed miss as open and fails if any of the eight steps fails. Release 1.1 is the ECO's start, which the `[frozen]` table of release 1.2 names; its own configuration, `signoff/hampi_cpd_vt.toml`, signed it off at its release commit and is not run again. From an empty build folder release 1.1's `make signoff` took about two hours on 15 cores (run release-1.1); release 1.2 adds about an hour of ECO stages, and has not been timed from an empty folder. Detailed routing runs at four threads, and the ECO's at eight, pinned because routing repeats exactly only at a fixed thread count. `make signoff-total` runs the sign-off command of release 1.2 and its ECO scripts alone. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2, and `make bench-nhyp2-total` does the same on the patched copy (not in CI, about a minute each).
 
 ## How each release is built and signed off
 
@@ -111,7 +115,7 @@ This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only loc
 | 1.0 | `build/hampi_cpd/final.odb` (route-4) | `make signoff` at `c153778` | `signoff run signoff/hampi_cpd.toml --release` (run release-1.0) |
 | 1.0.1 | the same database, with the views of run views-2 | `make views views-check` at `c3e38dc` | `signoff run signoff/hampi_cpd.toml --release`, views rebuilt (run release-1.0.1) |
 | 1.1 | `build/hampi_cpd_vt/final.odb`, the threshold swap of 1.0.1 | `make signoff` at `20516d0`, which also rebuilds 1.0.1 as the ECO's start | `signoff run signoff/hampi_cpd_vt.toml --release`, views rebuilt, and `signoff/hampi_cpd.toml` on the start (run release-1.1) |
-| 1.2 (in progress) | `build/hampi_cpd_total/final.odb`, the functional ECO on 1.1 | `make eco-total`, which applies the patches of `eco/total` to a copy and rebuilds 1.0.1 and 1.1 as its start | `make signoff-total`; not yet signed off (run signoff-total-1) |
+| 1.2 (release runs pending) | `build/hampi_cpd_total/final.odb`, the functional ECO on 1.1 (eco-total-3) | `make signoff`, which rebuilds 1.0.1 and 1.1 as the ECO's start and applies the patches of `eco/total` to a copy | `signoff run signoff/hampi_cpd_total.toml`, views rebuilt: SIGNOFF PASS on its build (run signoff-total-3); the clean `make signoff` and `--release` are pending |
 
 ## Contents
 

@@ -16,7 +16,7 @@ On the third routed ECO (run eco-total-3), built by the scripts of the commit th
 - Logic and layout: equivalence with the resynthesized netlist, structure, crossings, `[frozen]` (2,358 cells added, 347 removed, 145 start cells swapped in threshold, 0 moved, 5,669 nets rerouted; only the swept gates and the 186 new registers excepted), routing, DRC, LVS, placement, grid, IR and power pass.
 - Timing: setup at SS +25.2 ps and hold at FF +14.1 ps (targets +20 and +10 ps), every input at least +23.6 ps of hold at FF, clock slew at most 48.7 ps at TT (limit 60), insertion at most 301.4 ps and skew at most 60.2 ps (clk at SS).
 - Power: 85.98 mW at TT on the workload, of which 0.14 mW in the new cells; standard-cell leakage at SS is 26.0% of release 1.0.1's.
-- Open: `outline_aspect`, as for release 1.1. The clean `make signoff` and the `--release` run of 1.2.
+- Open: `outline_aspect`, as for release 1.1. The clean `make signoff` and the `--release` run of 1.2; `make signoff` with its new steps has not yet run as one target, and the stages of run eco-total-3 ran in another build folder and were copied in (run record eco-total-3, Not checked).
 
 ## Release 1.1
 

@@ -29,7 +29,7 @@ First review
    * - S3
      - The shipped 2048x39 model ORs each write into the old word, so a bin that holds 5 and gets 3 stores 13.
      - serious
-     - Our own models of both macros with plain writes.
+     - The project's own models of both macros with plain writes.
      - bench ``back_to_back``, ``periods40``
    * - S4
      - With no AXI traffic at power-up a gated register block never sees its synchronous reset, so ``irq`` stays unknown.

@@ -107,6 +107,8 @@ The default draw of mutants lands on no new statement, so ``signoff/hampi_cpd_to
 - The offset unit's clock gate enable held open. The extra clocking in pass 1 is cleared at the start of pass 2, as with the survivors above.
 - ``scan_en`` of a moving-sum unit held low. It shows only in shift mode, which the functional bench does not enter.
 
+The sign-off draw of ``signoff/hampi_cpd_total.toml`` (run signoff-total-3) lists the same seven survivors as runs signoff-route-3 and signoff-route-4: the same draw numbers (5, 9, 10 and 13 over all modules, 90, 92 and 105 of the control draw) with the same changes, the line of the peak unit's one moved down by the patch. Six lie in modules that the patch leaves as they are (``hcpd_clock_gate``, ``hcpd_sram_128x64``, ``hcpd_delay_line``, ``hcpd_lag_accum``, ``hcpd_cordic``), so their analysis above stands. The seventh, number 5, keeps the peak unit's clock gate from being forced open in reset, so the unit gets no edges while its reset is low. It was analysed again against the patched unit: the unit still has no reset flops, so nothing in it waits for an edge in reset, and bin 0 of the last period loads the total and the maximum rather than adding to them, so neither depends on what the unit held before the search.
+
 The saturating arm of the total is not reached, for the reason that the specification gives, and coverage lists it with that reason (an exclusion in ``signoff/hampi_cpd_total.toml``), as it does for the bin sums. ``make bench-nhyp2-total`` runs the patched bench on the patched RTL built with ``N_HYP`` = 2.
 
 Not run

@@ -2,7 +2,7 @@
 Clock tree, first four builds
 ==============================
 
-The clock tree stage was brought up on a copy of the placed database of the first placement run (``runs/place-1.rst``). Each build below ran ``flow/cts.tcl`` from that database with both corners loaded. The figures were measured as ``checks/clock_tree.tcl`` measures them, one corner a session and macro clock pins included, but with clock wires estimated at M5's resistance and capacitance, as the flow estimates them. The script itself estimates clock wires at the platform's 51 ohm/um until a SPEF exists, which we report separately below.
+The clock tree stage was brought up on a copy of the placed database of the first placement run (``runs/place-1.rst``). Each build below ran ``flow/cts.tcl`` from that database with both corners loaded. The figures were measured as ``checks/clock_tree.tcl`` measures them, one corner a session and macro clock pins included, but with clock wires estimated at M5's resistance and capacitance, as the flow estimates them. The script itself estimates clock wires at the platform's 51 ohm/um until a SPEF exists, which is reported separately below.
 
 Stock tree
 ==========

@@ -57,5 +57,5 @@ The first two columns are the first placement, the last two the second. With the
 Not checked
 ===========
 
-- The skew still grows by 14 ps from estimate to extraction. The latest registers are in the ``g_hypothesis[1]`` CORDIC and the earliest in the moving sum of hypothesis 2, and we have not traced which branch moves.
+- The skew still grows by 14 ps from estimate to extraction. The latest registers are in the ``g_hypothesis[1]`` CORDIC and the earliest in the moving sum of hypothesis 2, and which branch moves has not been traced.
 - The figures were fitted on one routed layout. A floorplan change that moves the clock gates far from where they are now should be checked against its own SPEF.

@@ -19,7 +19,7 @@ The design is far from full. The final usage was a third of M2 and under a fifth
    M6              831822         36417            4.38%             0 /  0 /  0
    M7              844505          1840            0.22%             0 /  0 /  0
 
-Every run needed ten of the router's extra iterations to reach that. To see why, we ran the global route of build 3 once more without extra iterations and kept its congestion report. It held 723 congested tiles with 903 of overflow, 811 of it on M6. The worst tiles were single clock leaf nets under the non-default rule, each counted far over the tile's capacity:
+Every run needed ten of the router's extra iterations to reach that. To see why, the global route of build 3 ran once more without extra iterations and kept its congestion report. It held 723 congested tiles with 903 of overflow, 811 of it on M6. The worst tiles were single clock leaf nets under the non-default rule, each counted far over the tile's capacity:
 
 .. code-block:: text
 

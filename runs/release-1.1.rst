@@ -2,7 +2,7 @@
 Release 1.1 sign-off
 =====================
 
-Release 1.1 is the leakage ECO of run vt-swap-1 on the database of release 1.0.1. We ran ``make signoff`` twice from a clean clone with the locked limits beside it and an empty home folder, as a new user would, and ``signoff run signoff/hampi_cpd_vt.toml --release`` on the second build.
+Release 1.1 is the leakage ECO of run vt-swap-1 on the database of release 1.0.1. ``make signoff`` ran twice from a clean clone with the locked limits beside it and an empty home folder, as a new user would, and ``signoff run signoff/hampi_cpd_vt.toml --release`` on the second build.
 
 First clean run (commit 9aff177)
 ================================

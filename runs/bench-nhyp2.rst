@@ -2,7 +2,7 @@
 Bench at ``N_HYP`` = 2
 ===========================
 
-The sign-off command runs the bench at the built ``N_HYP`` = 3 only. We ran the same twelve bench runs on the RTL elaborated with ``N_HYP`` = 2, against expected registers that the reference model computes for two hypotheses. The RTL is the frozen RTL, unchanged.
+The sign-off command runs the bench at the built ``N_HYP`` = 3 only. The same twelve bench runs ran on the RTL elaborated with ``N_HYP`` = 2, against expected registers that the reference model computes for two hypotheses. The RTL is the frozen RTL, unchanged.
 
 .. code-block:: text
 

@@ -2,7 +2,7 @@
 Equivalence with the RTL, first attempt
 =======================================
 
-We ran the sign-off command's ``equiv`` and ``rtl`` checks early, on the stitched placement of run place-1 in place of a routed database (``--only equiv,rtl`` with ``files.odb`` pointing at ``6_place.odb``). ``equiv``, the final netlist against the synthesized one, passed. ``rtl``, the final netlist against the RTL, failed:
+The sign-off command's ``equiv`` and ``rtl`` checks ran early, on the stitched placement of run place-1 in place of a routed database (``--only equiv,rtl`` with ``files.odb`` pointing at ``6_place.odb``). ``equiv``, the final netlist against the synthesized one, passed. ``rtl``, the final netlist against the RTL, failed:
 
 .. code-block:: text
 

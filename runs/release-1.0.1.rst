@@ -2,7 +2,7 @@
 Release 1.0.1 sign-off
 =======================
 
-Release 1.0.1 is the route-4 database of release 1.0 with the hand-off views of run views-2. We built the views with ``make views`` and ``make views-check`` from commit c3e38dc on the existing build of route-4, without running any stage before the views, and ran ``signoff run signoff/hampi_cpd.toml --release`` on that build. The committed views in ``views/`` are listed as ``[[rebuilt]]`` rows.
+Release 1.0.1 is the route-4 database of release 1.0 with the hand-off views of run views-2. The views were built with ``make views`` and ``make views-check`` from commit c3e38dc on the existing build of route-4, without running any stage before the views, and ``signoff run signoff/hampi_cpd.toml --release`` ran on that build. The committed views in ``views/`` are listed as ``[[rebuilt]]`` rows.
 
 .. code-block:: text
 

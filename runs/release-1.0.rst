@@ -2,7 +2,7 @@
 Release 1.0 from a clean checkout
 ==================================
 
-We cloned the release commit ``c153778`` into an empty folder and ran ``make signoff`` with an empty HOME and a bare environment, then ``signoff run signoff/hampi_cpd.toml --release`` on the same build with its own output folder. Both verdicts are given as they came.
+The release commit ``c153778`` was cloned into an empty folder, and ``make signoff`` ran with an empty HOME and a bare environment, then ``signoff run signoff/hampi_cpd.toml --release`` on the same build with its own output folder. Both verdicts are given as they came.
 
 .. code-block:: text
 

@@ -15,7 +15,7 @@ The run did not converge. It was stopped in its fourth iteration, with the marke
 Cause
 =====
 
-To read the markers, we routed the global route of build 4 (same rule) for two iterations and kept the router's report. Two thirds of the markers are of one kind, on M5, and all of them sit on clock nets, most on the leaf nets:
+To read the markers, the global route of build 4 was routed (same rule) for two iterations and kept the router's report. Two thirds of the markers are of one kind, on M5, and all of them sit on clock nets, most on the leaf nets:
 
 .. code-block:: text
 

@@ -2,7 +2,7 @@
 First clean route, and an ECO
 ==============================
 
-With the clock rule at double spacing only (``runs/route-1.rst``), we ran ``make route`` from the first placement (clock tree build 4 of ``runs/cts-1.rst``) through the GDS, at 4 threads. Detailed routing converged in seven iterations and left no violation:
+With the clock rule at double spacing only (``runs/route-1.rst``), ``make route`` ran from the first placement (clock tree build 4 of ``runs/cts-1.rst``) through the GDS, at 4 threads. Detailed routing converged in seven iterations and left no violation:
 
 .. code-block:: text
 
@@ -23,7 +23,7 @@ Timing with extracted parasitics
 
 Setup at SS improved by 35 ps from global route, as the extracted wires are lighter than the estimate. One hold path missed at both corners: ``rst_n`` into ``u_regs/core_reset_copy``, an ``aclk`` flop that takes the port on ``clk``, by 3.6 ps at FF. The clock tree passed the clock tree script at both corners with the SPEF of each.
 
-We then ran ``make eco`` on that database. Repair with the extracted parasitics and the 12 ps hold margin found 184 endpoints under the margin and added 53 hold buffers. 343 nets lost their wires and were routed again, clean after three iterations (167, 22, 18, 0 violations).
+``make eco`` then ran on that database. Repair with the extracted parasitics and the 12 ps hold margin found 184 endpoints under the margin and added 53 hold buffers. 343 nets lost their wires and were routed again, clean after three iterations (167, 22, 18, 0 violations).
 
 .. list-table::
    :header-rows: 1

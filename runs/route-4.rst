@@ -17,7 +17,7 @@ The floorplan script derived the die from the netlist's cell area on every run, 
 Hold at the ports
 =================
 
-In run signoff-route-3 the worst input hold slack at FF was +2.9 ps (``scan_in[5]``), where the flow's repair had asked for 12 ps and its own report read +14.6 ps on the same path. We compared the path in the flow's session at global route with a session of FF alone on the extracted layout.
+In run signoff-route-3 the worst input hold slack at FF was +2.9 ps (``scan_in[5]``), where the flow's repair had asked for 12 ps and its own report read +14.6 ps on the same path. The path was compared in the flow's session at global route with a session of FF alone on the extracted layout.
 
 .. code-block:: text
 

@@ -33,3 +33,5 @@ eco,eco-total-2,2026-12-26,25.2,0.0,13.0,,0,24121,second routed ECO of release 1
 signoff,signoff-total-2,2026-12-26,25.0,0.0,13.0,0,0,24121,signoff/hampi_cpd_total.toml --record on eco-total-2 with its views copied in for the run; 29 passed; clocks fail on one peak leaf of hypothesis 2 (72.5 ps against 60 at TT); own scripts and fault runs pass
 eco,eco-total-3,2026-12-26,25.2,0.0,14.1,,0,24121,third routed ECO of release 1.2; new registers pulled to their clock leaves with twelve times a pin's weight; no register over the clock slew floor after the route; 2358 new cells; 347 swept; route 2673 touched 1867 opened; fix 67 and 69; hold 2 and 3; 0 router violations
 signoff,signoff-total-3,2026-12-26,25.2,0.0,14.1,0,0,24121,signoff/hampi_cpd_total.toml --record on eco-total-3 with the views of 1.2 committed and rebuilt; SIGNOFF PASS (30 passed); clock slew 48.7 ps at TT; own scripts and fault runs pass
+eco,eco-total-3-repeat,2026-12-26,25.2,0.0,14.1,,0,24121,make eco-total into an empty folder (build/hampi_cpd_rep) on the release 1.1 database in 71 min; every ECO database and the final DEF and netlist identical to eco-total-3
+signoff,release-1.2,2026-12-27,25.2,0.0,14.1,0,0,24121,make signoff from a clean clone of d4c874e in 195 min; databases identical to route-4 vt-swap-1 and eco-total-3; views byte for byte as committed; SIGNOFF PASS on 1.0.1 and 1.2; own and ECO scripts and fault runs pass; --release SIGNOFF PASS (31 passed)

@@ -2,7 +2,7 @@
 First sign-off of a routed database
 ==========================================
 
-The first routed database with no router violations came from clock tree build 6 on the placement of run place-1, before the synthesis naming fix (run place-2), so it does not match the synthesized netlist of the committed flow. We ran the sign-off command's timing, layout and deck groups on a copy of it (``--only timing,layout,decks``) to find every remaining miss before the first full run. Function and logic checks were left out, since they need the matching synthesized netlist.
+The first routed database with no router violations came from clock tree build 6 on the placement of run place-1, before the synthesis naming fix (run place-2), so it does not match the synthesized netlist of the committed flow. The sign-off command's timing, layout and deck groups ran on a copy of it (``--only timing,layout,decks``) to find every remaining miss before the first full run. Function and logic checks were left out, since they need the matching synthesized netlist.
 
 .. code-block:: text
 

@@ -2,7 +2,7 @@
 Synthesis cell count by ``N_HYP``
 =================================
 
-We synthesized the RTL at both sizes before fixing the floorplan, to see what each brings. Both runs use the project's Yosys script at the SS corner with LVT cells, and keep the units as their own modules.
+The RTL was synthesized at both sizes before the floorplan was fixed, to see what each brings. Both runs use the project's Yosys script at the SS corner with LVT cells, and keep the units as their own modules.
 
 .. code-block:: text
 

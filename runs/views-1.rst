@@ -2,7 +2,7 @@
 Hand-off views read back
 =============================
 
-We built the hand-off views of the route-4 database with ``make views`` and read each of them back once, in fresh tool sessions, with a script kept outside the repository. This is a reading recorded once, not a committed check. The stand-alone constraints were read back twice: first from a generator that added the plain mean clock arrival to every budget, then from the committed one, which adds the early or late arrival of the block's reference register.
+The hand-off views of the route-4 database were built with ``make views`` and each was read back once, in fresh tool sessions, with a script kept outside the repository. This is a reading recorded once, not a committed check. The stand-alone constraints were read back twice: first from a generator that added the plain mean clock arrival to every budget, then from the committed one, which adds the early or late arrival of the block's reference register.
 
 LEF, netlist, GDS and SPEF
 ==========================

@@ -2,12 +2,12 @@
 Hand-off views of release 1.0.1
 ==================================
 
-We rebuilt the hand-off views of the route-4 database with ``make views`` and read them back with ``make views-check``. No stage before the views ran again, and the stage digests are unchanged. The views now include Liberty views of shift mode, and the small views (LEF, the four Liberty views and the four constraint files) are committed in ``views/`` and compared by the sign-off command's ``rebuilt`` check.
+The hand-off views of the route-4 database were rebuilt with ``make views`` and read back with ``make views-check``. No stage before the views ran again, and the stage digests are unchanged. The views now include Liberty views of shift mode, and the small views (LEF, the four Liberty views and the four constraint files) are committed in ``views/`` and compared by the sign-off command's ``rebuilt`` check.
 
 Cause of the optimistic timing views
 ====================================
 
-We compared one input path each way, ``smp_data[3]`` into ``u_ingress/sample[3]`` with the data falling, in functional mode at SS. Flat timing of the netlist and SPEF with the hand-off constraints gave setup +355.493 ps and hold +93.179 ps, the run views-1 view +376.641 and +112.609 ps.
+One input path was compared each way, ``smp_data[3]`` into ``u_ingress/sample[3]`` with the data falling, in functional mode at SS. Flat timing of the netlist and SPEF with the hand-off constraints gave setup +355.493 ps and hold +93.179 ps, the run views-1 view +376.641 and +112.609 ps.
 
 .. list-table::
    :header-rows: 1

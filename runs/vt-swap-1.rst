@@ -7,7 +7,7 @@ The routed database of release 1.0.1 is 96% LVT, because synthesis maps to LVT a
 Reading the paths first
 =======================
 
-About 45,000 of the 61,000 cells that may be swapped lie on paths with more than 300 ps of setup slack at SS. The Liberty gives 24 to 34% more delay at SS for the RVT twin (INVx1 +25%, AO21x1 +31%, XNOR2x2 +32%, SDFHx1 clock-to-output +33%). With every logic cell swapped, the worst register path (897 ps of data) grew by 286 ps and setup fell from +56.4 to -236 ps. We therefore swap in batches by each cell's worst setup slack at SS, from 330 ps (a third of the longest path plus the floor) down to 30 ps, time both corners again after each batch, and take back the swaps on every path that breaks a floor, the newest batch first. The floors are setup +25 ps at SS, hold at FF no lower than the start's +10.2 ps less 0.1 ps, slew 300 ps or no worse than the start's, and 10% of each capacitance limit left. Functional mode comes first. The shift constraints are then read on top, which times the ``scan_en`` tree, and its 173 cells are swapped by the same batches with the floors in force.
+About 45,000 of the 61,000 cells that may be swapped lie on paths with more than 300 ps of setup slack at SS. The Liberty gives 24 to 34% more delay at SS for the RVT twin (INVx1 +25%, AO21x1 +31%, XNOR2x2 +32%, SDFHx1 clock-to-output +33%). With every logic cell swapped, the worst register path (897 ps of data) grew by 286 ps and setup fell from +56.4 to -236 ps. The script therefore swaps in batches by each cell's worst setup slack at SS, from 330 ps (a third of the longest path plus the floor) down to 30 ps, times both corners again after each batch, and takes back the swaps on every path that breaks a floor, the newest batch first. The floors are setup +25 ps at SS, hold at FF no lower than the start's +10.2 ps less 0.1 ps, slew 300 ps or no worse than the start's, and 10% of each capacitance limit left. Functional mode comes first. The shift constraints are then read on top, which times the ``scan_en`` tree, and its 173 cells are swapped by the same batches with the floors in force.
 
 .. code-block:: text
 

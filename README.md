@@ -6,17 +6,17 @@ Hampi-CPD is the cyclic-prefix timing and frequency acquisition engine of an LTE
 
 The picture is the routed design of run route-4: the five 128x64 register files in a column at the west edge, the two pairs of 2048x39 bin-sum banks at the east edge, the datapath between them, and the M7 supply pins running north-south.
 
-## Release 1.2 (signed off on its build; release runs pending)
+## Release 1.2
 
 Release 1.2 adds TOTAL_h, the sum of the 3,840 bin sums of each hypothesis at the end of pass 1, so that software can test for a cell with the peak-to-average ratio 3,840 x VALUE / TOTAL, which does not depend on the received level. It is a functional ECO on the routed database of release 1.1 (specification, Functional ECO). The release sources stay as frozen; the RTL, model, case generator and cases, bench and the new text of the specification and interface description are patches in `eco/total`, which `make eco-src` applies to a copy in `build/hampi_cpd_total/src`. `make eco-total` resynthesizes the copy with the unchanged synthesis script, copies the fan-in cones of the new and changed registers into the routed database of release 1.1, places the new cells with every start cell locked, routes the changed nets and the nets over new cells while every other net keeps its wires, mends the last slew, clock slew and hold misses on the routed database in two more routed passes, and swaps the new cells to RVT by the rules of release 1.1. `signoff/hampi_cpd_total.toml` judges the patched copy and the ECO, with a `[frozen]` table on release 1.1. The run records eco-total-1, eco-total-2 and eco-total-3 give the three routed ECOs and their findings.
 
-On the third routed ECO (run eco-total-3), built by the scripts of the commit that adds its record, `signoff run signoff/hampi_cpd_total.toml --record` gave SIGNOFF PASS with 30 checks passed and the committed views of release 1.2 rebuilt (run signoff-total-3), and the project's scripts and fault runs pass. `make signoff`, `views/` and the `[[rebuilt]]` rows now serve release 1.2. The clean `make signoff` of the release commit and `signoff run signoff/hampi_cpd_total.toml --release` on its build have not been run, so release 1.2 is not yet released. The figures below and in the targets table are from runs signoff-total-3 and eco-total-3.
+Release 1.2 is the third routed ECO (run eco-total-3), built by the scripts of the release commit `d4c874e`. `signoff run signoff/hampi_cpd_total.toml --record` on it gave SIGNOFF PASS with the committed views of release 1.2 rebuilt (run signoff-total-3). A clean `make signoff` of `d4c874e`, from an empty build folder with an empty HOME, exited 0 after 195 minutes: it rebuilt the databases of 1.0.1, 1.1 and 1.2 byte for byte as those of runs route-4, vt-swap-1 and eco-total-3, built the nine committed views byte for byte, read them back, gave SIGNOFF PASS on 1.0.1 and on 1.2, and passed the project's scripts and every fault run, with `outline_aspect` reported open. `signoff run signoff/hampi_cpd_total.toml --release` on that build gave SIGNOFF PASS, 31 checks passed with lock, rebuilt and record, every figure of signoff-total-3 repeated (run release-1.2). `make eco-total` into an empty folder also repeated every ECO database of eco-total-3 byte for byte. `outline_aspect` stays open, so the release is not fully signed off. The figures below and in the targets table are from runs signoff-total-3 and eco-total-3, repeated by run release-1.2.
 
 - Function: the patched bench passes all twelve runs on the patched RTL and on both netlists, coverage is 99.5% of lines and 99.4% of branches (the saturating arms excluded with their reasons), mutants 26 of 30 and 17 of 20, and the bench passes at `N_HYP` = 2 (`make bench-nhyp2-total`). A second mutant draw from the changed modules (`signoff/hampi_cpd_total_new_logic.toml`) catches 27 of 30 and 19 of 20 (verification notes, Release 1.2). The search time stays 32,054 cycles.
 - Logic and layout: equivalence with the resynthesized netlist, structure, crossings, `[frozen]` (2,358 cells added, 347 removed, 145 start cells swapped in threshold, 0 moved, 5,669 nets rerouted; only the swept gates and the 186 new registers excepted), routing, DRC, LVS, placement, grid, IR and power pass.
 - Timing: setup at SS +25.2 ps and hold at FF +14.1 ps (targets +20 and +10 ps), every input at least +23.6 ps of hold at FF, clock slew at most 48.7 ps at TT (limit 60), insertion at most 301.4 ps and skew at most 60.2 ps (clk at SS).
 - Power: 85.98 mW at TT on the workload, of which 0.14 mW in the new cells; standard-cell leakage at SS is 26.0% of release 1.0.1's.
-- Open: `outline_aspect`, as for release 1.1. The clean `make signoff` and the `--release` run of 1.2; `make signoff` with its new steps has not yet run as one target, and the stages of run eco-total-3 ran in another build folder and were copied in (run record eco-total-3, Not checked).
+- Open: `outline_aspect`, as for release 1.1. The seven surviving mutants of the sign-off draw are those of release 1.0, and the one in the patched peak unit was analysed again (verification notes, Release 1.2). Two small repeated pieces of the ECO scripts are not merged (run record release-1.2, Open).
 
 ## Release 1.1
 
@@ -61,7 +61,7 @@ Release 1.0 is the routed design of run route-4, built by the flow of commit `c9
 
 ## Targets and results
 
-The figures are those of release 1.2 on its build (runs signoff-total-3 and eco-total-3), with release 1.1's beside them where the ECO changed them.
+The figures are those of release 1.2 (runs signoff-total-3 and eco-total-3, repeated by the clean build of run release-1.2), with release 1.1's beside them where the ECO changed them.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -92,7 +92,7 @@ The figures are those of release 1.2 on its build (runs signoff-total-3 and eco-
 | cells | about 62,000 placed at `N_HYP` = 3 (about 48,000 at `N_HYP` = 2), at most 96,000 | 66,888 routed, 61,576 as the size check counts them (buffers and ties aside) | signoff-total-3 |
 | timing views against flat timing | no port better, none more than 10 ps worse | within 0.002 ps on every port, both modes, SS and FF | eco-total-3 (`make views-check`) |
 | line and branch coverage | at least 90% | 99.5% and 99.4% | signoff-total-3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.2 with the committed views rebuilt; the `--release` run of 1.2 is pending | signoff-total-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on release 1.2 with the committed views rebuilt, and with `--release` on the clean build of `d4c874e` | signoff-total-3, release-1.2 |
 
 ## Tools
 
@@ -106,7 +106,7 @@ make ci
 
 This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only lock,design,bench,coverage,mutants`, the same on the patched copy of release 1.2 (`make eco-src`, its model's tests, `signoff/hampi_cpd_total.toml` and the mutant draw from the changed modules, `signoff/hampi_cpd_total_new_logic.toml`), the flow through global placement with its checks, `signoff run --early` on the placed database, and the project's floorplan, scan-target and four-state reset checks with their fault runs. It takes about 20 minutes (18 minutes in a clean clone with an empty HOME).
 
-`make signoff` rebuilds everything to GDS, runs the leakage ECO of release 1.1 (`make vt-swap`) and the functional ECO of release 1.2 on it (`make eco-total`), builds the hand-off views of release 1.2 and reads them back (`make views`, `make views-check`), and then runs the sign-off command on release 1.0.1 (`signoff/hampi_cpd.toml`, beside the rest) and on release 1.2 (`signoff/hampi_cpd_total.toml`), the project's own scripts on release 1.2 (`make own-checks`, `make eco-checks`) and their fault runs (`make own-faults`, `make eco-faults`). It prints each listed miss as open and fails if any of the eight steps fails. Release 1.1 is the ECO's start, which the `[frozen]` table of release 1.2 names; its own configuration, `signoff/hampi_cpd_vt.toml`, signed it off at its release commit and is not run again. From an empty build folder release 1.1's `make signoff` took about two hours on 15 cores (run release-1.1); release 1.2 adds about an hour of ECO stages, and has not been timed from an empty folder. Detailed routing runs at four threads, and the ECO's at eight, pinned because routing repeats exactly only at a fixed thread count. `make signoff-total` runs the sign-off command of release 1.2 and its ECO scripts alone. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2, and `make bench-nhyp2-total` does the same on the patched copy (not in CI, about a minute each).
+`make signoff` rebuilds everything to GDS, runs the leakage ECO of release 1.1 (`make vt-swap`) and the functional ECO of release 1.2 on it (`make eco-total`), builds the hand-off views of release 1.2 and reads them back (`make views`, `make views-check`), and then runs the sign-off command on release 1.0.1 (`signoff/hampi_cpd.toml`, beside the rest) and on release 1.2 (`signoff/hampi_cpd_total.toml`), the project's own scripts on release 1.2 (`make own-checks`, `make eco-checks`) and their fault runs (`make own-faults`, `make eco-faults`). It prints each listed miss as open and fails if any of the eight steps fails. Release 1.1 is the ECO's start, which the `[frozen]` table of release 1.2 names; its own configuration, `signoff/hampi_cpd_vt.toml`, signed it off at its release commit and is not run again. From an empty build folder `make signoff` took 195 minutes on 15 cores, 69 of them in the ECO stages of release 1.2 (run release-1.2). Detailed routing runs at four threads, and the ECO's at eight, pinned because routing repeats exactly only at a fixed thread count. `make signoff-total` runs the sign-off command of release 1.2 and its ECO scripts alone. `make bench-nhyp2` runs the bench on the RTL built with `N_HYP` = 2, and `make bench-nhyp2-total` does the same on the patched copy (not in CI, about a minute each).
 
 ## How each release is built and signed off
 
@@ -115,7 +115,7 @@ This runs the model's unit tests, `signoff run signoff/hampi_cpd.toml --only loc
 | 1.0 | `build/hampi_cpd/final.odb` (route-4) | `make signoff` at `c153778` | `signoff run signoff/hampi_cpd.toml --release` (run release-1.0) |
 | 1.0.1 | the same database, with the views of run views-2 | `make views views-check` at `c3e38dc` | `signoff run signoff/hampi_cpd.toml --release`, views rebuilt (run release-1.0.1) |
 | 1.1 | `build/hampi_cpd_vt/final.odb`, the threshold swap of 1.0.1 | `make signoff` at `20516d0`, which also rebuilds 1.0.1 as the ECO's start | `signoff run signoff/hampi_cpd_vt.toml --release`, views rebuilt, and `signoff/hampi_cpd.toml` on the start (run release-1.1) |
-| 1.2 (release runs pending) | `build/hampi_cpd_total/final.odb`, the functional ECO on 1.1 (eco-total-3) | `make signoff`, which rebuilds 1.0.1 and 1.1 as the ECO's start and applies the patches of `eco/total` to a copy | `signoff run signoff/hampi_cpd_total.toml`, views rebuilt: SIGNOFF PASS on its build (run signoff-total-3); the clean `make signoff` and `--release` are pending |
+| 1.2 | `build/hampi_cpd_total/final.odb`, the functional ECO on 1.1 (eco-total-3) | `make signoff` at `d4c874e`, which rebuilds 1.0.1 and 1.1 as the ECO's start and applies the patches of `eco/total` to a copy | `signoff run signoff/hampi_cpd_total.toml --release`, views rebuilt, and `signoff/hampi_cpd.toml` on 1.0.1 (run release-1.2) |
 
 ## Contents
 

@@ -74,6 +74,7 @@ clean:
 
 include flow/backend.mk
 include eco/total/eco.mk
+include eco/spare/eco.mk
 
 # LANDING CHECKS
 # The README's test command: bench, coverage and mutants of the release sources and of the patched
@@ -112,21 +113,22 @@ bench-nhyp2-total: eco-src
 
 # SIGN-OFF
 # Everything from a clean build to GDS, the leakage ECO of release 1.1, the functional ECO of
-# release 1.2 on it, the hand-off views of release 1.2 and their read-back, then the sign-off command
-# on release 1.0.1 and on release 1.2, each with its own configuration, and the project's own
-# scripts on release 1.2: those of every release, and those of the functional ECO (make eco-checks,
-# make eco-faults). Release 1.1 is the ECO's start and the [frozen] table of release 1.2 names it;
-# its own configuration, signoff/hampi_cpd_vt.toml, signed it off at its release commit. The views
-# come before the sign-off command, which compares the committed views with the ones just built.
-# Every step runs even after a miss, and the target fails if any of them failed.
+# release 1.2 on it and the spare cells of release 1.3 on that, the hand-off views of release 1.3
+# and their read-back, then the sign-off command on release 1.0.1 and on release 1.3, each with its
+# own configuration, and the project's own scripts on release 1.3: those of every release, and those
+# of the spare cells (make spare-checks, make spare-faults). Releases 1.1 and 1.2 were signed off
+# with their own configurations at their release commits, and each is the start of the next. The
+# views come before the sign-off command, which compares the committed views with the ones just
+# built. Every step runs even after a miss, and the target fails if any of them failed.
 VT_CONFIG := signoff/hampi_cpd_vt.toml
 TOTAL_CONFIG := signoff/hampi_cpd_total.toml
-ECO_CONFIG := $(TOTAL_CONFIG)
-SIGNOFF_STAGES := views views-check signoff-start signoff own-checks own-faults eco-checks eco-faults
+SPARE_CONFIG := signoff/hampi_cpd_spare.toml
+ECO_CONFIG := $(SPARE_CONFIG)
+SIGNOFF_STAGES := views views-check signoff-start signoff own-checks own-faults spare-checks spare-faults
 
 # The sign-off of release 1.0.1 runs beside the rest, with its output in a log that is printed at
 # the end.
-signoff: $(BUILD)/final.gds $(VT_BUILD)/final.gds $(RELEASE)/final.gds
+signoff: $(BUILD)/final.gds $(VT_BUILD)/final.gds $(TOTAL_BUILD)/final.gds $(RELEASE)/final.gds
 	mkdir -p $(RELEASE)/logs
 	{ signoff run $(SIGNOFF_CONFIG) > $(RELEASE)/logs/signoff_start.log 2>&1; \
 	  echo $$? > $(RELEASE)/signoff-start.status; } & \
@@ -135,8 +137,8 @@ signoff: $(BUILD)/final.gds $(VT_BUILD)/final.gds $(RELEASE)/final.gds
 	signoff run $(ECO_CONFIG); echo $$? > $(RELEASE)/signoff.status; \
 	$(MAKE) own-checks; echo $$? > $(RELEASE)/own-checks.status; \
 	$(MAKE) own-faults; echo $$? > $(RELEASE)/own-faults.status; \
-	$(MAKE) eco-checks; echo $$? > $(RELEASE)/eco-checks.status; \
-	$(MAKE) eco-faults; echo $$? > $(RELEASE)/eco-faults.status; \
+	$(MAKE) spare-checks; echo $$? > $(RELEASE)/spare-checks.status; \
+	$(MAKE) spare-faults; echo $$? > $(RELEASE)/spare-faults.status; \
 	wait; \
 	cat $(RELEASE)/logs/signoff_start.log
 	STAGES="$(SIGNOFF_STAGES)" checks/open_misses.sh $(RELEASE)
@@ -152,7 +154,7 @@ own-checks: $(RELEASE)/final.odb
 	  openroad -no_init -exit -log $(RELEASE)/logs/check_floorplan_final.log checks/floorplan.tcl || status=1; \
 	checks/scan_flush.sh $(RELEASE)/final.v build/checks/scan_flush_final || status=1; \
 	checks/reset_x.sh || status=1; \
-	START_ODB=$(BUILD)/final.odb ECO_ODB=$(RELEASE)/final.odb \
+	START_ODB=$(BUILD)/final.odb ECO_ODB=$(RELEASE)/final.odb SHARE='spare_*' \
 	  openroad -no_init -exit -log $(RELEASE)/logs/check_leakage.log checks/leakage.tcl || status=1; \
 	exit $$status
 
@@ -168,8 +170,8 @@ own-faults: $(RELEASE)/final.odb
 # that gained registers on release 1.1 and on the ECO, the new cells' placement and power (from the
 # sign-off run's report of each instance), the loop slack, the scan flush on the ECO's netlist, the
 # four-state reset run on the patched RTL and the leakage at SS against release 1.0.1, each with its
-# fault run. make signoff runs eco-checks and eco-faults after the sign-off command; make
-# signoff-total runs them with the sign-off command of release 1.2 alone.
+# fault run. make signoff-total runs them with the sign-off command of release 1.2, which needs its
+# database alone.
 ECO_GATES := u_regs/u_results_gate.u_icg g_hypothesis[0].u_peak/u_clock_gate.u_icg \
   g_hypothesis[1].u_peak/u_clock_gate.u_icg g_hypothesis[2].u_peak/u_clock_gate.u_icg
 
@@ -211,10 +213,70 @@ eco-faults: $(TOTAL_BUILD)/final.odb
 	eco/total/hold_assertion_fault.sh $(TOTAL_SRC) build/checks/hold_assertion_fault || status=1; \
 	exit $$status
 
+# RELEASE 1.3 SIGN-OFF
+# The spare cells with their own configuration, then the project's scripts on them: insertion and
+# skew under each clock gate that gained a spare flop, before and after, the clock leaves that
+# gained a pin or were routed again, at TT, before and after, the coverage radius of each spare type
+# and of the spare flops of each gate, the placement of the new cells with a picture, their power
+# from the sign-off run's report of each instance, the except list of the [frozen] table, the
+# four-state reset run on the patched RTL and a four-state run of the netlist that looks for
+# unknowns from the spares, each with its fault run. The scan flush, loop slack, threshold share and
+# leakage run in make own-checks on the release.
+SPARE_GATES := u_regs/u_results_gate.u_icg u_sequencer/u_clock_gate.u_icg \
+  g_hypothesis[0].u_peak/u_clock_gate.u_icg g_hypothesis[1].u_peak/u_clock_gate.u_icg \
+  g_hypothesis[2].u_peak/u_clock_gate.u_icg g_hypothesis[0].u_offset_accum/u_clock_gate.u_icg \
+  g_hypothesis[1].u_offset_accum/u_clock_gate.u_icg g_hypothesis[2].u_offset_accum/u_clock_gate.u_icg
+
+.PHONY: signoff-spare spare-checks spare-faults
+signoff-spare: $(SPARE_BUILD)/final.gds
+	signoff run $(SPARE_CONFIG); echo $$? > $(SPARE_BUILD)/signoff.status
+	$(MAKE) spare-checks; echo $$? > $(SPARE_BUILD)/spare-checks.status
+	$(MAKE) spare-faults; echo $$? > $(SPARE_BUILD)/spare-faults.status
+	! grep -v '^0$$' $(SPARE_BUILD)/signoff.status $(SPARE_BUILD)/spare-checks.status $(SPARE_BUILD)/spare-faults.status
+
+spare-checks: $(SPARE_BUILD)/final.odb
+	status=0; \
+	for corner in SS FF; do \
+	  for build in $(TOTAL_BUILD) $(SPARE_BUILD); do \
+	    GATES="$(SPARE_GATES)" CORNER=$$corner ODB=$$build/final.odb SPEF=$$build/final_$$corner.spef \
+	      openroad -no_init -exit -log $(SPARE_BUILD)/logs/check_gates_$$(basename $$build)_$$corner.log \
+	      checks/clock_tree.tcl || status=1; \
+	  done; \
+	done; \
+	python3 eco/spare/changed_nets.py $(SPARE_BUILD) $(SPARE_BUILD)/eco/changed_nets.tsv || status=1; \
+	for build in $(TOTAL_BUILD) $(SPARE_BUILD); do \
+	  CORNER=TT LEAVES=$(SPARE_BUILD)/eco/changed_nets.tsv LEAVES_OUT=$(SPARE_BUILD)/reports/leaves_$$(basename $$build).tsv \
+	    ODB=$$build/final.odb SPEF=$$build/final_SS.spef openroad -no_init -exit \
+	    -log $(SPARE_BUILD)/logs/check_leaves_$$(basename $$build).log checks/clock_tree.tcl || status=1; \
+	done; \
+	ODB=$(SPARE_BUILD)/final.odb MAP=$(SPARE_BUILD)/views/$(TOP)_spares.tsv NEW_CELLS=$(SPARE_BUILD)/eco/final_new_cells.tsv \
+	  OUT=$(SPARE_BUILD)/reports/spare_coverage.tsv openroad -no_init -exit -log $(SPARE_BUILD)/logs/check_coverage.log \
+	  checks/spare_coverage.tcl || status=1; \
+	ODB=$(SPARE_BUILD)/final.odb NEW_CELLS=$(SPARE_BUILD)/eco/final_new_cells.tsv NEW_NETS=$(SPARE_BUILD)/eco/final_new_nets.tsv \
+	  OUT=$(SPARE_BUILD)/reports/eco_placement openroad -no_init -exit -log $(SPARE_BUILD)/logs/check_eco_placement.log \
+	  checks/eco_placement.tcl || status=1; \
+	python3 checks/eco_power.py build/signoff/hampi_cpd_spare/power/instances.tsv $(SPARE_BUILD)/eco/final_new_cells.tsv \
+	  > $(SPARE_BUILD)/logs/check_eco_power.log 2>&1 || status=1; \
+	cat $(SPARE_BUILD)/logs/check_eco_power.log; \
+	checks/reset_x.sh $(TOTAL_SRC) build/checks/reset_x_total || status=1; \
+	checks/spare_x.sh $(SPARE_BUILD)/final.v build/checks/spare_x || status=1; \
+	python3 eco/spare/frozen_except.py $(SPARE_BUILD)/eco $(SPARE_CONFIG) --check || status=1; \
+	exit $$status
+
+spare-faults: $(SPARE_BUILD)/final.odb
+	status=0; \
+	checks/spare_coverage_fault.sh $(SPARE_BUILD)/views/$(TOP)_spares.tsv $(SPARE_BUILD)/final.odb \
+	  $(SPARE_BUILD)/eco/final_new_cells.tsv build/checks/spare_coverage_fault || status=1; \
+	checks/clock_leaves_fault.sh $(SPARE_BUILD) build/checks/clock_leaves_fault || status=1; \
+	checks/eco_faults.sh $(SPARE_BUILD) build/signoff/hampi_cpd_spare/power/instances.tsv build/checks/eco_faults_spare || status=1; \
+	eco/total/hold_assertion_fault.sh $(TOTAL_SRC) build/checks/hold_assertion_fault || status=1; \
+	checks/spare_x_fault.sh $(SPARE_BUILD)/final.v build/checks/spare_x_fault || status=1; \
+	exit $$status
+
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty of both modes at SS and FF, SPEF at SS and FF, netlist and constraints. Each
-# Liberty view is written in a session with its mode and corner alone, since a view written with
-# both corners loaded takes the slow delays. The top has no copy of the sign-off helper that the
+# GDS, LEF, Liberty of both modes at SS and FF, SPEF at SS and FF, netlist, constraints and the
+# map of the spare cells. Each Liberty view is written in a session with its mode and corner alone,
+# since a view written with both corners loaded takes the slow delays. The top has no copy of the sign-off helper that the
 # SDC sources, so each mode's constraints are handed off per corner with the port budgets resolved
 # to numbers. The views are written from the release's database, and the small ones are committed
 # in views/.
@@ -246,6 +308,8 @@ views: $(RELEASE)/final.gds $(RELEASE)/final.odb
 	      -log $(RELEASE)/logs/handoff_sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; \
 	  done; \
 	done
+	ODB=$(RELEASE)/final.odb MAP=$(RELEASE)/views/$(TOP)_spares.tsv openroad -no_init -exit \
+	  -log $(RELEASE)/logs/spare_map.log eco/spare/spare_map.tcl
 	cp $(RELEASE)/final.gds $(RELEASE)/views/$(TOP).gds
 
 # Read-back of the views: abstract, Liberty and constraints against the specification and the

@@ -13,10 +13,13 @@ set leakage_ratio_limit 0.5
 # COMPARISON
 # With START_ODB and ECO_ODB set, each database is measured in a session of its own, as this script
 # with ODB set, and the logic-cell leakage at SS is compared.
-proc measure {odb} {
+proc measure {odb {share ""}} {
   global repository
-  set command [list env -u START_ODB -u ECO_ODB -u NETLIST -u SPEF ODB=$odb \
-    [info nameofexecutable] -no_init -exit [file join $repository checks leakage.tcl]]
+  set command [list env -u START_ODB -u ECO_ODB -u NETLIST -u SPEF -u SHARE ODB=$odb]
+  if {$share ne ""} {
+    lappend command SHARE=$share
+  }
+  lappend command [info nameofexecutable] -no_init -exit [file join $repository checks leakage.tcl]
   set status [catch {exec {*}$command 2>@1} output]
   puts $output
   if {$status} {
@@ -38,7 +41,7 @@ if {[info exists ::env(START_ODB)] || [info exists ::env(ECO_ODB)]} {
     puts "leakage: note: START_ODB and ECO_ODB name the same file"
   }
   set start [measure $::env(START_ODB)]
-  set eco [measure $::env(ECO_ODB)]
+  set eco [measure $::env(ECO_ODB) [expr {[info exists ::env(SHARE)] ? $::env(SHARE) : ""}]]
   if {$start <= 0} {
     fail "the start's logic cells leak nothing at SS"
   }
@@ -146,6 +149,10 @@ set scene [sta::find_scene SS]
 set cells 0.0
 set macros 0.0
 set cell_count 0
+# SHARE, a pattern of instance names such as spare_*, has its part of the logic cells reported
+set share_pattern [expr {[info exists ::env(SHARE)] ? $::env(SHARE) : ""}]
+set share 0.0
+set share_count 0
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
   if {[regexp {^(DECAP|FILLER|TAPCELL)} $master]} continue
@@ -155,7 +162,14 @@ foreach inst [get_cells *] {
   } else {
     set cells [expr {$cells + $leakage}]
     incr cell_count
+    if {$share_pattern ne "" && [string match $share_pattern [get_full_name $inst]]} {
+      set share [expr {$share + $leakage}]
+      incr share_count
+    }
   }
+}
+if {$share_pattern ne "" && !$share_count} {
+  fail "no logic cell matches $share_pattern"
 }
 if {$cell_count != $total_cells} {
   fail "the timer sees $cell_count logic cells where the database has $total_cells"
@@ -176,5 +190,9 @@ foreach flavour {LVT RVT SLVT} {
     [expr {100.0 * [dict get $areas $flavour] / $total_area}]]
 }
 puts "  $physical taps, decap and filler cells, not counted (no Liberty view, no leakage)"
+if {$share_pattern ne ""} {
+  puts [format "  %d cells matching %s leak %.2f uW, %.2f%% of the logic cells" $share_count $share_pattern \
+    [expr {1e6 * $share}] [expr {100.0 * $share / $cells}]]
+}
 puts [format "leakage: logic cells %.2f uW, macros %.2f uW, total %.2f uW" \
   [expr {1e6 * $cells}] [expr {1e6 * $macros}] [expr {1e6 * ($cells + $macros)}]]

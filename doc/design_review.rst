@@ -194,3 +194,43 @@ The plan for release 1.2 (TOTAL_h, the sum of the bin sums, as a functional ECO 
      - moderate
      - The clock tree script reports sinks, insertion and skew under named gates on both databases, the new cells' power is summed from the sign-off run's report of each instance, and the placement of the new cells is reported by net length and cone span.
      - ``checks/clock_tree.tcl`` with ``GATES``, ``checks/eco_power.py``, ``checks/eco_placement.tcl`` and their fault runs (``checks/eco_faults.sh``), in ``make signoff`` and ``make signoff-total`` (``make eco-checks``, ``make eco-faults``); figures in run eco-total-3
+
+Review of the plan for release 1.3
+==================================
+
+The plan for the spare cells of release 1.3 was read by a reviewer with no part in it, with the requirements, the specification, the ECO scripts and run records of release 1.2, and the sign-off command's notes on ECOs. Cases were worked in normal operation, at limits and against the budgets. Nothing was run in the review, and the plan was fixed as listed before it was issued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - A group's flop for a peak gate, placed by the group pitch, hangs on a leaf 22 um or more away across a bank. In release 1.2, registers 10 um from their leaf reached 71.6 ps of clock slew at TT against 60 ps, and the frozen tree allows no new leaf buffer.
+     - serious
+     - Each spare flop sits within 4 um of two registers of its leaf that follow each other in a chain, at most two to a leaf, and every clock net that gained a pin or was routed again is reported before and after.
+     - ``checks/clock_tree.tcl`` with ``LEAVES`` at TT on both databases and its fault run, in ``make spare-checks``; the sign-off clocks check on the ECO
+   * - R12
+     - Setup and hold stand +5.2 and +4.1 ps over the floors, nets over the groups are opened and leaves that gain sinks clock later. In release 1.2 the routed ECO came back at +0.6 ps of setup and +5.7 ps of hold and was restored only by threshold changes of start cells and hold buffers on start nets, which the plan had forbidden.
+     - serious
+     - Start cells may change threshold on the same footprint (``cells_resized``) and start nets may take hold buffers, each listed with its reason.
+     - the sign-off slack checks and the ``[frozen]`` figures of the spare configuration
+   * - R13
+     - An ``aclk`` register 5 um from a ``clk`` spare flop counts as covered by one radius for all flops, but the flop keeps its own clock and gate and cannot serve it.
+     - moderate
+     - The flop radius is given for each clock and gate, from the start cells that the registers of that gate drive.
+     - ``checks/spare_coverage.tcl`` and its fault run, in ``make spare-checks`` and ``make spare-faults``
+   * - R14
+     - The thinnest hold of release 1.2 is a scan link, and each spare flop adds two. A hold buffer ahead of a dont_touch flop's scan input stops with ODB-0370 or is skipped.
+     - serious
+     - Spare flops stay free, spare gates are dont_touch, and each spare flop is stitched between registers of its own leaf.
+     - hold at FF in both modes in the sign-off run of the spare configuration
+   * - R15
+     - Using a tied spare clock gate moves registers off their leaf, adds its delay to their insertion against 60.2 of 80 ps of skew, and its test enable is not on ``scan_en``, so the flush fails while its enable is low.
+     - moderate
+     - No spare clock gate. A new enable is made by a spare flop that holds through a spare AOI or OAI, on its leaf's gate.
+     - the spare map (``views/hampi_cpd_spares.tsv``), which lists no clock gate

@@ -3,9 +3,9 @@ BACKEND_COMMON := flow/backend.tcl $(FLOW_COMMON)
 # The leakage ECO of release 1.1 writes into a folder of its own. It is the start of the functional
 # ECO of release 1.2 (eco/total/eco.mk).
 VT_BUILD := build/$(TOP)_vt
-# The newest release, whose views, checks and sign-off make signoff builds and runs: release 1.2,
-# the functional ECO that eco/total/eco.mk builds on release 1.1
-RELEASE := build/$(TOP)_total
+# The newest release, whose views, checks and sign-off make signoff builds and runs: release 1.3,
+# the spare cells that eco/spare/eco.mk adds to release 1.2
+RELEASE := build/$(TOP)_spare
 SOURCES_cts := flow/cts.tcl $(BACKEND_COMMON)
 SOURCES_groute := flow/global_route.tcl $(BACKEND_COMMON)
 SOURCES_droute := flow/detail_route.tcl $(BACKEND_COMMON)

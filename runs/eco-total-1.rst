@@ -140,7 +140,7 @@ The ECO's own timing read +25.4 ps of setup and +3.1 ps of hold at FF (final rep
 
 The run was stopped before mutants and the last checks had run, so it has no verdict line. The routing markers are on nets that the ECO did not touch as much as on its own, and the sign-off command notes that no wire has a patch: ``eco_finish.tcl`` extracted the parasitics in the session that then wrote the database, and extraction drops the router's patches. The flow's own final stage writes the database before it extracts for that reason, and the threshold swap of release 1.1 read the start's SPEF instead of extracting. The missing GDS wires on M2 are likely the same loss.
 
-The project's scripts that were run on the routed ECO (by hand, the commands of ``make eco-checks``): the clock tree script at SS on release 1.1 and on the ECO, with the four clock gates that gained registers, the scan flush on the ECO's netlist, and the leakage script against release 1.0.1. All three passed. The placement script ran too (above). The power script and the fault runs were not run on this database, and the clock tree script was not run at FF.
+The project's scripts that were run on the routed ECO (the commands of ``make eco-checks``, run one by one): the clock tree script at SS on release 1.1 and on the ECO, with the four clock gates that gained registers, the scan flush on the ECO's netlist, and the leakage script against release 1.0.1. All three passed. The placement script ran too (above). The power script and the fault runs were not run on this database, and the clock tree script was not run at FF.
 
 .. list-table::
    :header-rows: 1

@@ -135,7 +135,7 @@ Results
 
 Figures of the run: ``power_mw`` 85.98 at TT, cell area 9,012 um2, 66,457 cells in the resynthesized netlist, 32,054 search cycles.
 
-The project's scripts on the result (the commands of ``make own-checks``, ``make own-faults``, ``make eco-checks`` and ``make eco-faults``, run by hand since the targets' prerequisites pointed at a trial under way in another folder) all passed, and each fault run failed as it must:
+The project's scripts on the result (the commands of ``make own-checks``, ``make own-faults``, ``make eco-checks`` and ``make eco-faults``, run one by one, since the targets' prerequisites pointed at a trial under way in another folder) all passed, and each fault run failed as it must:
 
 .. code-block:: text
 

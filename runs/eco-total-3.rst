@@ -127,5 +127,5 @@ The longest new nets are the isolation branches across the first bank, up to 119
 Not checked
 ===========
 
-- The clean ``make signoff`` of the release commit and ``signoff run signoff/hampi_cpd_total.toml --release`` on its build were not run. The stages of this ECO ran in another build folder and were copied into ``build/hampi_cpd_total``; ``make eco-total`` has not been run from an empty folder, and ``make signoff`` with the new steps has not been run as one target.
+- When this record was written, the clean ``make signoff`` of the release commit and ``signoff run signoff/hampi_cpd_total.toml --release`` on its build had not been run, the stages of this ECO had run in another build folder, and ``make eco-total`` had not been run from an empty folder. Run release-1.2 then ran all three: the clean ``make signoff`` exited 0, ``--release`` gave SIGNOFF PASS, and ``make eco-total`` from an empty folder repeated every database of this run byte for byte.
 - The seven mutants that the sign-off draw lists as survivors (four of all modules, three of control logic) were not analysed again for release 1.2.

@@ -27,5 +27,5 @@ min = 0.010
 figure = "power_mw"
 max = 87.32
 
-# The committed views are those of the newest release, 1.2, and its configuration lists them as
-# rebuilt. The views of release 1.1 stay in the history at its release commit.
+# The committed views are those of the newest release, and its configuration lists them as rebuilt.
+# The views of release 1.1 stay in the history at its release commit.

@@ -65,6 +65,11 @@ foreach line $rows {
   }
   set master_name [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_L $master_name]} continue
+  # Spare cells keep the threshold of their plan, since a metal fix cannot change it
+  if {[string match spare_* $group]} {
+    dict incr kept spare
+    continue
+  }
   if {[regexp {^(TIE|ICG)} $master_name]} {
     dict incr kept [string range $master_name 0 2]
     continue

@@ -317,7 +317,7 @@ views: $(RELEASE)/final.gds $(RELEASE)/final.odb
 # once more on a damaged copy, where it must fail.
 views-check:
 	status=0; \
-	python3 checks/views_readback.py $(RELEASE)/views --def $(RELEASE)/final.def --require-shift || status=1; \
+	python3 checks/views_readback.py $(RELEASE)/views --def $(RELEASE)/final.def --require-shift --require-spares || status=1; \
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
 	    MODE=$$mode CORNER=$$corner VIEWS=$(RELEASE)/views NETLIST=$(RELEASE)/final.v \

@@ -256,6 +256,15 @@ dict for {name entry} $spares {
   }
   dict set spares $name [lreplace $entry 4 5 $centre_x $centre_y]
 
+  # A tie cell whose output is free is listed with the net -
+  if {$kind eq "tie" && $net eq "-"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend problems "spare $name is listed with a free output but drives [[$iterm getNet] getName]"
+      }
+    }
+    continue
+  }
   set listed [find_object net $net]
   if {$listed eq "NULL"} {
     lappend problems "net $net of spare $name is not in the database"

@@ -79,14 +79,25 @@ def find_spares(netlist, outputs):
                 drivers[netlist.find(net)] = (name, pin)
         if kind_of(name) == "flop" and pins.get("QN"):
             spare_nets[netlist.find(pins["QN"])] = name
-    links = {name: [] for name in spare_nets.values()}
+    loads_of = {}
     for name, (cell, pins) in netlist.instances.items():
         for pin, net in pins.items():
             if net is None or pin.split("[")[0] in outputs.get(cell, ()):
                 continue
-            source = spare_nets.get(netlist.find(net))
-            if source:
-                links[source].append((name, pin))
+            loads_of.setdefault(netlist.find(net), []).append((name, pin))
+
+    # A hold buffer on a spare flop's link is followed to the scan input behind it
+    links = {}
+    for net, source in spare_nets.items():
+        links[source] = []
+        queue = [net]
+        while queue:
+            for name, pin in loads_of.get(queue.pop(), []):
+                cell, pins = netlist.instances[name]
+                if passes_through(cell) and pin == "A":
+                    queue.extend(netlist.find(pins[output]) for output in outputs.get(cell, ()) if pins.get(output))
+                else:
+                    links[source].append((name, pin))
 
     for name in sorted(netlist.instances):
         if not name.startswith("spare_"):

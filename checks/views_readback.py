@@ -560,13 +560,15 @@ def complaints(text):
 
 
 # ITEMS
-def check_files(views, require_shift, modes):
+def check_files(views, require_shift, modes, require_spares):
     expected = [f"{TOP}.lef", f"{TOP}.v", f"{TOP}.gds"]
     expected += [f"{TOP}_{corner}.spef" for corner in CORNERS]
     expected += [f"{TOP}_{mode}_{corner}.sdc" for mode in modes for corner in CORNERS]
     expected += [f"{TOP}_{corner}.lib" for corner in CORNERS]
     if require_shift:
         expected += [f"{TOP}_{mode}_{corner}.lib" for mode in modes[1:] for corner in CORNERS]
+    if require_spares or os.path.exists(os.path.join(views, f"{TOP}_spares.tsv")):
+        expected.append(f"{TOP}_spares.tsv")
     present = sorted(os.listdir(views))
     libraries = [name for name in present if name.endswith(".lib")]
     pattern = re.compile(rf"^{TOP}(?:_({'|'.join(modes)}))?_({'|'.join(CORNERS)})\.lib$")
@@ -578,6 +580,40 @@ def check_files(views, require_shift, modes):
     if unknown:
         figures += f", not a view: {', '.join(unknown)}"
     return not missing and not unknown, figures
+
+
+SPARE_COLUMNS = ["instance", "master", "type", "vt", "x_um", "y_um", "group", "kind", "clock", "gate", "net"]
+
+
+def check_spares(path, def_path):
+    """The spare map lists exactly the spare cells of the final DEF, each with its master"""
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    if not lines or lines[0].split("\t") != SPARE_COLUMNS:
+        raise Unread(f"{path}: the header is not {' '.join(SPARE_COLUMNS)}")
+    listed = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(SPARE_COLUMNS) or fields[7] not in ("gate", "flop", "tie"):
+            raise Unread(f"{path} line {number}: {line!r}")
+        listed[fields[0]] = fields[1]
+    placed = {}
+    section = False
+    with open(def_path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["COMPONENTS"]:
+                section = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif section and len(words) > 2 and words[0] == "-" and words[1].startswith("spare_"):
+                placed[words[1]] = words[2]
+    wrong = sorted(name for name in set(listed) | set(placed) if listed.get(name) != placed.get(name))
+    figures = f"{len(listed)} spares listed, {len(placed)} in the DEF"
+    if wrong:
+        figures += ", differing: " + ", ".join(f"{name} ({listed.get(name, 'unlisted')} against "
+                                               f"{placed.get(name, 'not placed')})" for name in wrong[:5])
+    return bool(listed) and not wrong, figures
 
 
 def check_die(lef, die, spec_path):
@@ -924,6 +960,7 @@ def main():
     parser.add_argument("views", help="folder of the hand-off views")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF, for the die and the bank band")
     parser.add_argument("--require-shift", action="store_true", help="the shift-mode Liberty views must be present")
+    parser.add_argument("--require-spares", action="store_true", help="the map of the spare cells must be present")
     arguments = parser.parse_args()
 
     views = arguments.views
@@ -947,7 +984,9 @@ def main():
         return 1
     outline = (0, 0) + lef["size"]
 
-    run_item("files", check_files, views, arguments.require_shift, modes)
+    run_item("files", check_files, views, arguments.require_shift, modes, arguments.require_spares)
+    if arguments.require_spares or os.path.exists(view(f"{TOP}_spares.tsv")):
+        run_item("spare map", check_spares, view(f"{TOP}_spares.tsv"), arguments.def_path)
     run_item("outline", check_die, lef, die, spec)
     run_item("netlist ports", lambda: check_netlist(ports, interface_ports(interface)))
     run_item("LEF pins", check_lef_pins, lef, ports)

@@ -146,5 +146,14 @@ fresh
 rm -f "$out/views/hampi_cpd_scan_shift_SS.lib"
 expect shift_views_required "files: .*missing hampi_cpd_scan_shift_SS.lib" --require-shift
 
+# SPARE MAP
+fresh
+rm -f "$out/views/hampi_cpd_spares.tsv"
+expect spare_map_required "files: .*missing hampi_cpd_spares.tsv" --require-spares
+
+fresh
+edit hampi_cpd_spares.tsv 't = t.replace("SDFHx1_ASAP7_75t_R", "SDFHx2_ASAP7_75t_R", 1)'
+expect spare_map_master "spare map: .*differing: spare_ff"
+
 rm -rf "$out/views"
 exit $status

@@ -549,14 +549,14 @@ AND3 and OR3 are left out because they are made from two spare gates. There is n
 Threshold
 ---------
 
-A metal-only fix cannot change a cell's threshold, which is an implant layer. Spares are RVT, as the logic of release 1.1, for leakage. A group within 17 um (its lattice step) of a cell on a path within 25 ps of the setup floor at SS takes its second inverter, its NAND2 and its NOR2 in LVT, since a fix on such a path needs the faster gate. 53 of the 70 groups are of this kind, because the near-floor paths of the correlators and CORDICs cover most of the logic region. A spare flop takes the threshold of most registers on its leaf, so that a used one behaves as its neighbours (21 RVT, 3 LVT).
+A metal-only fix cannot change a cell's threshold, which is an implant layer. Spares are RVT, as the logic of release 1.1, for leakage. A group within 17 um (its lattice step) of a cell on a path within 25 ps of the setup floor at SS takes its second inverter, its NAND2 and its NOR2 in LVT, since a fix on such a path needs the faster gate. 59 of the 76 groups are of this kind, because the near-floor paths of the correlators and CORDICs cover most of the logic region. A spare flop takes the threshold of most registers on its leaf, so that a used one behaves as its neighbours (21 RVT, 3 LVT).
 
 Size and spread
 ---------------
 
-What matters to a fix is the distance from the logic it changes to the nearest spare of the type it needs. We use Manhattan distance between cell centres, since that is what the fix's wire costs. Groups sit on a diamond lattice over the logic region between the register-file column and the bank band (x 10.5 to 148.5 um), at every other point of a grid of 17.2 x 17.0 um, so that each covers a diamond of about 17 um around it. Where the register unit, sequencer and peak units lie (x 129 to 148.5 um, y 97 to 173 um) the points between are used too, which halves the distance there. Each channel beside the bin-sum banks, where the read-modify-write logic and the peak units lie, has a column of groups every 24 um. One more group covers the worst-served cell left by the lattice. Each group takes the free rows nearest its point, in runs that fill and decap now hold, and the fill gives way under it.
+What matters to a fix is the distance from the logic it changes to the nearest spare of the type it needs. We use Manhattan distance between cell centres, since that is what the fix's wire costs. Groups sit on a diamond lattice over the logic region between the register-file column and the bank band (x 10.5 to 148.5 um), at every other point of a grid of 17.2 x 17.0 um, so that each covers a diamond of about 17 um around it. Where the register unit, sequencer and peak units lie (x 129 to 148.5 um, y 97 to 173 um) the points between are used too, which halves the distance there. Each channel beside the bin-sum banks, where the read-modify-write logic and the peak units lie, has a column of groups every 24 um. Each group takes the free rows nearest its point, in runs that fill and decap now hold, and the fill gives way under it. A group's 13 gates spread over up to 6 um of rows, so each type is measured from its own places, and a further group goes at the worst-served cell of the worst type until every type is within 19.5 um.
 
-The coverage radius of a type is the largest distance from any start logic cell to the nearest spare of that type. It must be at most 20 um for every gate type, and is 18.6 um in the plan, the same for each type since every group holds every type.
+The coverage radius of a type is the largest distance from any start logic cell to the nearest spare of that type. It must be at most 20 um for every gate type, and the plan gives at most 19.5 um (BUF).
 
 .. list-table::
    :header-rows: 1
@@ -564,20 +564,20 @@ The coverage radius of a type is the largest distance from any start logic cell 
    * - figure
      - value
    * - groups
-     - 70 (50 on the lattice, 5 between its points by the control units, 14 in the channels, 1 for cover)
+     - 76 (50 on the lattice, 5 between its points by the control units, 14 in the channels, 7 for cover)
    * - spare cells
-     - 1,098 (910 gates, 24 flops, 164 ties), 1.64% of the 66,888 placed cells of release 1.2
+     - 1,188 (988 gates, 24 flops, 176 ties), 1.78% of the 66,888 placed cells of release 1.2
    * - area
-     - 105.7 um2, 1.2% of the cell area
+     - 114.0 um2, 1.3% of the cell area
    * - fill and decap given way
-     - 551 cells
+     - 591 cells
 
 Spare flops
 -----------
 
 A flop that a metal-only fix uses must need no change to the clock tree or the scan chains, since neither can be rebuilt then. Every spare flop is therefore an SDFHx1 on an existing clock leaf now, with D tied low by a tie cell beside it and its QN driving only the next scan input. It sits in the free rows within 4 um of two registers of its leaf that follow each other in a chain, and is stitched between them, so that it is tested by the flush now and a later use changes only D and the loads of QN. A used flop keeps the gating of its leaf. No leaf takes more than two, since in release 1.2 registers 10 um from their leaf's sinks reached 71.6 ps of clock slew at TT against 60 ps, and the frozen tree allows no new leaf buffer.
 
-A spare flop serves only logic on its own clock and gate, so its radius is given for each, from the start cells that the registers of that gate drive, not counting the next register's scan input or the scan output buffers. It must be about 40 um at most. Leaves are taken one at a time, each the one that most reduces the radius, until it is under 34 um with at least two flops, or until another flop no longer reduces it.
+A spare flop serves only logic on its own clock and gate, so its radius is given for each, from the start cells that the registers of that gate drive, not counting the next register's scan input or the scan output buffers. It must be about 40 um at most. Leaves are taken one at a time, each the one that most reduces the radius from the flops' placed centres, until it is under 34 um with at least two flops, or until another flop no longer reduces it.
 
 .. list-table::
    :header-rows: 1
@@ -593,44 +593,46 @@ A spare flop serves only logic on its own clock and gate, so its radius is given
      - 8
      - 3
      - 220
-     - 32.0
+     - 31.8
    * - ``aclk``
      - ``u_regs/u_results_gate``
      - 16
-     - 3
+     - 2
      - 356
-     - 22.3
+     - 33.2
    * - ``clk``
      - none (crossing)
      - 2
      - 1
      - 9
-     - 2.4
+     - 3.2
    * - ``clk``
      - ``u_sequencer/u_clock_gate``
      - 8
      - 3
      - 138
-     - 39.3
+     - 40.0
    * - ``clk``
      - peak unit of each hypothesis
      - 4 each
-     - 3, 2, 3
+     - 4, 2, 3
      - 231, 226, 225
-     - 29.2, 29.5, 28.6
+     - 30.1, 27.2, 31.3
    * - ``clk``
      - offset unit of each hypothesis
      - 16 each
      - 2 each
      - 533, 557, 553
-     - 24.3, 20.4, 29.2
+     - 24.2, 20.5, 28.4
+
+The sequencer's radius is set by one load (``u_sequencer/_366_``) 38 um west of the nearest register of that gate, so no spare flop on its leaves can come nearer.
 
 Each spare flop adds one clock pin (0.48 fF) to its leaf. The clock power that the 24 flops add is taken from the sign-off run's report of each instance.
 
 Protection
 ----------
 
-Spare gates are dont_touch from their placement on, so that no repair or fill takes them. Spare flops are left free, since a dont_touch flop stops the tree and repair tools (ODB-0370), and a hold buffer ahead of a spare's scan input must stay possible. No spare output drives anything, except a flop's QN in its chain. Spares count as cells of the block in the size figures. ``make views`` writes the map of the spares (``views/hampi_cpd_spares.tsv``), with each spare's type, threshold, place and the net that a fix starts from: the clock leaf of a flop, the tie net of a gate, the output of a tie cell.
+Spare gates are dont_touch from the finish on, after the last repair, so that no later repair or fill takes them. They are not dont_touch before, since ``global_connect`` leaves a dont_touch cell off the supply nets. Spare flops are left free, since a dont_touch flop stops the tree and repair tools (ODB-0370), and a hold buffer ahead of a spare's scan input must stay possible. No spare output drives anything, except a flop's QN in its chain. Spares count as cells of the block in the size figures. ``make views`` writes the map of the spares (``views/hampi_cpd_spares.tsv``), with each spare's type, threshold, place and the net that a fix starts from: the clock leaf of a flop, the tie net of a gate, the output of a tie cell.
 
 The ECO
 -------
@@ -639,6 +641,6 @@ The ECO
 
 #. ``eco/spare/spare_dump.tcl`` writes the start's cells, clock leaves, scan links, register loads and the cells on near-floor paths, and ``eco/spare/spare_plan.py`` writes the plan above.
 #. ``eco/spare/spare_place.tcl`` takes out the fill under the plan's cells, places the spares where the plan puts them, in their row's orientation, ties their inputs and stitches the flops in. No start cell moves. The nets that gained pins (tie nets, leaves, scan links and scan enables), and the untouched nets whose M1 or M2 wiring lies over a spare, lose their wires and are routed globally.
-#. The route, extraction, fix and finish stages are those of release 1.2 (Functional ECO). The finish leaves the spares at the threshold of the plan.
+#. The route, extraction, fix and finish stages are those of release 1.2 (Functional ECO). The finish leaves the spares at the threshold of the plan and makes the spare gates dont_touch.
 
 Release 1.3 must keep setup of at least +20 ps at SS and hold of at least +10 ps at FF, inputs included, clock insertion at most 350 ps and skew at most 80 ps at SS and FF, clock slew at most 60 ps at TT, and standard-cell leakage at SS at most half that of release 1.0.1. Start cells may change threshold on the same footprint and start nets may take hold buffers, each listed with its reason, since the margins over the floors are a few ps. The search time does not change.

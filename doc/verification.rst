@@ -111,6 +111,16 @@ The sign-off draw of ``signoff/hampi_cpd_total.toml`` (run signoff-total-3) list
 
 The saturating arm of the total is not reached, for the reason that the specification gives, and coverage lists it with that reason (an exclusion in ``signoff/hampi_cpd_total.toml``), as it does for the bin sums. ``make bench-nhyp2-total`` runs the patched bench on the patched RTL built with ``N_HYP`` = 2.
 
+Release 1.3
+===========
+
+Release 1.3 adds spare cells to the routed database of release 1.2 and changes no RTL, model, case or bench. ``signoff/hampi_cpd_spare.toml`` judges the patched copy of release 1.2, so bench, coverage and mutants are those of release 1.2, and gate-level simulation, ``equiv`` and ``rtl`` run on the netlist with spares. ``equiv`` compares it with the same resynthesized netlist as in release 1.2, with ``scan_en`` at 0, where a spare flop's output reaches only the next register's scan input and a spare gate's output reaches nothing.
+
+Two checks of the project's own cover what the sign-off command does not see:
+
+- ``checks/spare_x.sh`` simulates the final netlist in four states (Icarus, the kit's cell models) through reset, idle cycles and a full scan shift with ``scan_en`` high, and fails if any spare gate or tie output, any spare flop's QN or the scan input that it drives is unknown, each flop from the cycle on which a bit from ``scan_in`` can reach it. It was seen to fail on a spare inverter with an open input, on a spare flop with an open D and on a netlist without spares.
+- The scan flush of ``make own-checks`` shifts a pattern through every chain of the final netlist, spare flops included, and gives each chain's length.
+
 Not run
 =======
 

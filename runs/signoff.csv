@@ -12,6 +12,19 @@ hampi_cpd,setup_slack_ns,0.056412
 hampi_cpd,synth_cells,64315
 hampi_cpd,timed_endpoints,37232
 hampi_cpd,wire_length_um,274523
+hampi_cpd_spare,bench_search_cycles,32054
+hampi_cpd_spare,cell_area_um2,9127.56
+hampi_cpd_spare,core_area_um2,42958.3
+hampi_cpd_spare,die_area_um2,44801.7
+hampi_cpd_spare,excepted_endpoints,0
+hampi_cpd_spare,exceptions,1
+hampi_cpd_spare,hold_slack_ns,0.01396
+hampi_cpd_spare,period_ns,1.01725
+hampi_cpd_spare,power_mw,85.9957
+hampi_cpd_spare,setup_slack_ns,0.025099
+hampi_cpd_spare,synth_cells,66457
+hampi_cpd_spare,timed_endpoints,38234
+hampi_cpd_spare,wire_length_um,309635
 hampi_cpd_total,bench_search_cycles,32054
 hampi_cpd_total,cell_area_um2,9012.71
 hampi_cpd_total,core_area_um2,42958.3

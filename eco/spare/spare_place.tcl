@@ -74,7 +74,8 @@ eco_log "[llength $fill_removed] fill and decap cells taken out"
 
 # SPARE CELLS
 # Placed where the plan puts them, in the orientation of their row. Ties come first, so that each
-# group's gates and each flop's D find their tie net.
+# group's gates and each flop's D find their tie net. The gates become dont_touch in the finish,
+# after the last repair, since global_connect leaves a dont_touch cell off the supply nets.
 set plan [read_table $eco_dir/spare_plan.tsv]
 set tie_net [dict create]
 set groups [dict create]
@@ -106,7 +107,6 @@ foreach pass {tie gate flop} {
             $iterm connect [dict get $tie_net $group]
           }
         }
-        $inst setDoNotTouch 1
       }
       flop {
         set previous [find_inst [dict get $row scan_from]]

@@ -7,7 +7,6 @@ import argparse
 import collections
 import csv
 import math
-import os
 import re
 import sys
 from pathlib import Path
@@ -346,29 +345,33 @@ def main():
             say(f"no free rows near {point[0]:.1f}, {point[1]:.1f} for a {kind} group")
 
     # COVERAGE PATCHES
-    # Where the lattice leaves a logic cell further than the radius allows (corners, cut rows), a
-    # group goes at the worst cell, until every one is within it.
+    # Where the lattice leaves a logic cell further than the radius allows from a spare of some type
+    # (corners, cut rows, and the few um that a group's cells spread over), a group goes at the worst
+    # cell, until every type is within the radius with half a micron to spare.
     def gate_radius():
-        buckets = Buckets()
+        positions = collections.defaultdict(Buckets)
         for row in plan:
-            if row["type"] == "INV":
-                buckets.add(((row["x"] + widths[row["master"]] / 2) / DBU, (row["y"] + ROW / 2) / DBU))
-        worst = (0.0, None)
-        for point in logic_points:
-            gap = buckets.nearest(point)[0]
-            if gap > worst[0]:
-                worst = (gap, point)
+            if row["kind"] == "gate":
+                positions[row["type"]].add(((row["x"] + widths[row["master"]] / 2) / DBU, (row["y"] + ROW / 2) / DBU))
+        worst = (0.0, None, None)
+        for name, buckets in sorted(positions.items()):
+            for point in logic_points:
+                gap = buckets.nearest(point)[0]
+                if gap > worst[0]:
+                    worst = (gap, point, name)
         return worst
 
     for attempt in range(40):
-        radius, point = gate_radius()
-        if radius <= GATE_RADIUS - 1.0:
+        radius, point, name = gate_radius()
+        if radius <= GATE_RADIUS - 0.5:
             break
         if not add_group("patch", point):
             fail(f"no free rows near {point[0]:.1f}, {point[1]:.1f} for a patch group")
-    radius, point = gate_radius()
+    radius, point, name = gate_radius()
+    if radius > GATE_RADIUS:
+        fail(f"{name} radius {radius:.1f} um at {point[0]:.1f}, {point[1]:.1f} after 40 patch groups")
     say(f"groups: {len(groups)} ({', '.join(f'{k} {n}' for k, n in collections.Counter(g[1] for g in groups).items())}),"
-        f" {sum(g[3] for g in groups)} beside paths near the setup floor; gate radius {radius:.1f} um"
+        f" {sum(g[3] for g in groups)} beside paths near the setup floor; largest gate radius {radius:.1f} um ({name})"
         f" at {point[0]:.1f}, {point[1]:.1f}")
 
     # SPARE FLOPS
@@ -441,6 +444,8 @@ def main():
                     continue
                 removed_fill.extend(removed)
                 placements[candidate[4]] = placed
+                master, x0, key = placed[0]
+                candidate = ((x0 + widths[master] / 2) / DBU, (key[0] + ROW / 2) / DBU) + candidate[2:]
                 chosen.append(candidate)
                 per_leaf[candidate[2]] += 1
                 used_links.update((candidate[3], candidate[4]))
@@ -450,6 +455,8 @@ def main():
             if len(chosen) >= 8:
                 break
         radius = worst_of([(c[0], c[1]) for c in chosen])[0]
+        if radius > FLOP_RADIUS:
+            fail(f"the spare flops of {gate} under {clock} leave a load {radius:.1f} um away")
         say(f"{clock:5} {gate.replace(chr(92), ''):44} {len(gate_leaves):6d} {len(chosen):6d} {len(load_points):6d} {radius:7.1f}")
         for x, y, net, previous, register in chosen:
             index = len(flops)

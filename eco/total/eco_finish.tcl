@@ -237,6 +237,18 @@ foreach stage {fix hold} {
 }
 close $file
 
+# Spare gates are dont_touch from here on, so that no later repair or fill takes them. Spare flops
+# stay free, since a dont_touch flop stops the tree and repair tools.
+set file [open $eco_dir/final_new_cells.tsv]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] name master group
+  if {$group eq "spare_gate"} {
+    [$block findInst $name] setDoNotTouch 1
+  }
+}
+close $file
+
 set_max_transition 320 [current_design]
 write_final_views
 vt_swap_log "done"

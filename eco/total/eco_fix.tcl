@@ -110,7 +110,11 @@ dict for {name net} $nets {
   if {![llength $far]} {
     error "eco fix: net $name is over the slew floor with no load further than 15 um from its driver"
   }
+  # A database that an earlier ECO fixed holds its buffers under the same names, which are skipped
   set index [expr {[llength $added] + 1}]
+  while {[$block findInst "eco_${stage}_$index"] ne "NULL" || [$block findNet "eco_${stage}_net_$index"] ne "NULL"} {
+    incr index
+  }
   set buffer [odb::dbInst_create $block $master "eco_${stage}_$index"]
   set branch [odb::dbNet_create $block "eco_${stage}_net_$index"]
   $buffer setLocation [expr {int([lindex $here 0])}] [expr {int([lindex $here 1])}]
@@ -309,24 +313,27 @@ write_touched
 
 # Nets whose M1 or M2 wiring lies over a new buffer are opened, as in the route of the placement
 # stage (eco/total/open_nets.py). The global router routes only nets without wires, so the touched
-# and opened nets lose theirs here, and every other net keeps its wires and its guides.
-set file [open $eco_dir/${stage}_cell_boxes.tsv w]
-foreach inst $added {
-  set box [$inst getBBox]
-  puts $file "[$inst getName]\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+# and opened nets lose theirs here, and every other net keeps its wires and its guides. A pass that
+# added nothing opens no net.
+if {[llength $added]} {
+  set file [open $eco_dir/${stage}_cell_boxes.tsv w]
+  foreach inst $added {
+    set box [$inst getBBox]
+    puts $file "[$inst getName]\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+  }
+  close $file
+  write_def $out_dir/eco_${stage}_place.def
+  exec python3 eco/total/open_nets.py $out_dir/eco_${stage}_place.def $eco_dir/${stage}_cell_boxes.tsv \
+    $eco_dir/${stage}_touched_nets.tsv $eco_dir/${stage}_opened_nets.tsv >@ stdout
+  file delete $out_dir/eco_${stage}_place.def
+  set file [open $eco_dir/${stage}_opened_nets.tsv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] name cell
+    dict set touched $name "opened: its wiring lay over new cell $cell"
+  }
+  close $file
 }
-close $file
-write_def $out_dir/eco_${stage}_place.def
-exec python3 eco/total/open_nets.py $out_dir/eco_${stage}_place.def $eco_dir/${stage}_cell_boxes.tsv \
-  $eco_dir/${stage}_touched_nets.tsv $eco_dir/${stage}_opened_nets.tsv >@ stdout
-file delete $out_dir/eco_${stage}_place.def
-set file [open $eco_dir/${stage}_opened_nets.tsv]
-gets $file
-while {[gets $file line] >= 0} {
-  lassign [split $line \t] name cell
-  dict set touched $name "opened: its wiring lay over new cell $cell"
-}
-close $file
 write_touched
 dict for {name reason} $touched {
   set net [$block findNet $name]

@@ -2,12 +2,12 @@
 Hampi-CPD integration notes
 ==============================
 
-These notes are for the owner of the chip top. They give what the top receives from Hampi-CPD, what it must provide, and what the block assumes of its neighbours. The ports and registers are in the interface description (Hampi-CPD interface). Every figure names its run in the run records. The figures are those of release 1.2, the functional ECO that adds TOTAL_h on the database of release 1.1 (runs signoff-total-3 and eco-total-3). The ECO kept every pin, the outline and every start cell in place; it added registers to four clock gates' leaves and rerouted the nets around its new cells, so clock and timing figures moved by a few ps from release 1.1's.
+These notes are for the owner of the chip top. They give what the top receives from Hampi-CPD, what it must provide, and what the block assumes of its neighbours. The ports and registers are in the interface description (Hampi-CPD interface). Every figure names its run in the run records. The figures are those of release 1.3, which adds spare cells to the database of release 1.2 (runs signoff-spare-3 and eco-spare-3). The ECO kept every pin, the outline and every start cell in place. It added 24 spare flops to clock leaves and rerouted the nets around its spares, so clock and timing figures moved by a few ps from release 1.2's. The map of the spares, for whoever makes a metal-only fix, is a view of its own (``hampi_cpd_spares.tsv``).
 
 Views
 =====
 
-``make signoff`` writes the hand-off views from the final database of the release into ``build/hampi_cpd_total/views`` (``make views`` alone writes them again) and reads them back (``make views-check``). The LEF, the Liberty views and the constraints of the release are also committed in ``views/``, and the sign-off command checks that they equal the ones just built.
+``make signoff`` writes the hand-off views from the final database of the release into ``build/hampi_cpd_spare/views`` (``make views`` alone writes them again) and reads them back (``make views-check``). The LEF, the Liberty views, the constraints and the spare map of the release are also committed in ``views/``, and the sign-off command checks that they equal the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,11 @@ Views
    * - constraints, both modes, SS and FF
      - ``hampi_cpd_func_SS.sdc`` and so on
      - ``flow/handoff_sdc.tcl``, from the block's SDC with every budget resolved to a number
+   * - spare map
+     - ``hampi_cpd_spares.tsv``
+     - ``eco/spare/spare_map.tcl``: each spare's type, threshold, centre, clock and gate of a flop, and the net that a fix starts from
 
-The read-back holds the views to the specification and the netlist: the outline, every pin's side, layer and place (the scan pins in chain order), the obstructions over the whole outline on M1 to M7 with nothing on M8 or M9, the supply pins, the Liberty clocks, arcs, area and supply pins, the port coverage of the constraints, and every port's setup and hold slack through each Liberty view against flat timing with the same constraints. Each view lies within 0.002 ps of flat timing on every port (runs views-2 and eco-total-3). The read-back does not route a top over the abstract. A trial top route over the abstract of release 1.0.1 was run once, outside the repository, and is not a committed check (run views-2, Not checked).
+The read-back holds the views to the specification and the netlist: the outline, every pin's side, layer and place (the scan pins in chain order), the obstructions over the whole outline on M1 to M7 with nothing on M8 or M9, the supply pins, the Liberty clocks, arcs, area and supply pins, the port coverage of the constraints, and every port's setup and hold slack through each Liberty view against flat timing with the same constraints. Each view lies within 0.002 ps of flat timing on every port (runs views-2 and eco-spare-3). The read-back does not route a top over the abstract. A trial top route over the abstract of release 1.0.1 was run once, outside the repository, and is not a committed check (run views-2, Not checked).
 
 Notes on the views:
 
@@ -58,7 +61,7 @@ Clocks
 
 ``aclk`` must be ``clk`` divided by two at the top, with its rising edges on every second rising edge of ``clk``. The block times the two clocks together and synchronizes nothing between them. Both clocks enter at the middle of the north edge.
 
-The port budgets count from the mean clock arrival at the registers. The top must balance the capture buffer and the AXI fabric to these means, and then a neighbour sees exactly the budgets below (run signoff-total-3):
+The port budgets count from the mean clock arrival at the registers. The top must balance the capture buffer and the AXI fabric to these means, and then a neighbour sees exactly the budgets below (run signoff-spare-3):
 
 .. list-table::
    :header-rows: 1
@@ -72,11 +75,11 @@ The port budgets count from the mean clock arrival at the registers. The top mus
      - 197.9 ps
      - 163.9 ps
    * - ``aclk``
-     - 253.0 ps
-     - 188.8 ps
-     - 152.0 ps
+     - 253.4 ps
+     - 189.1 ps
+     - 152.2 ps
 
-Insertion delay and skew at the register clock pins, from the clock tree script on the extracted layout (run eco-total-3):
+Insertion delay and skew at the register clock pins, from the clock tree script on the extracted layout (run eco-spare-3):
 
 .. list-table::
    :header-rows: 1
@@ -87,29 +90,29 @@ Insertion delay and skew at the register clock pins, from the clock tree script 
      - longest
      - skew
    * - ``clk``, SS
-     - 7,111
+     - 7,130
      - 241.1 ps
-     - 301.4 ps
+     - 301.3 ps
      - 60.2 ps
    * - ``clk``, FF
-     - 7,111
+     - 7,130
      - 145.9 ps
-     - 197.0 ps
-     - 51.1 ps
+     - 197.1 ps
+     - 51.2 ps
    * - ``aclk``, SS
-     - 317
-     - 265.3 ps
-     - 281.5 ps
-     - 16.2 ps
+     - 322
+     - 265.6 ps
+     - 281.9 ps
+     - 16.3 ps
    * - ``aclk``, FF
-     - 317
-     - 156.7 ps
-     - 170.0 ps
-     - 13.4 ps
+     - 322
+     - 157.1 ps
+     - 170.2 ps
+     - 13.1 ps
 
-The script's mean of the slow arrivals puts ``aclk`` 7.8 ps before ``clk`` at SS and 14.0 ps before it at FF. The new registers of the peak units hang on leaves whose buffers lie east of the first pair of bin-sum banks, so the peak gates' skew grew from about 4 ps to 6.2, 9.9 and 12.8 ps at SS (run eco-total-3); every clock pin keeps its slew under 48.7 ps at TT (run signoff-total-3).
+The script's mean of the slow arrivals puts ``aclk`` 7.5 ps before ``clk`` at SS and 13.8 ps before it at FF. The registers of the peak units hang on leaves whose buffers lie east of the first pair of bin-sum banks (run eco-total-3). One of those leaves took a spare flop and was routed again in release 1.3, and its farthest register now has 57.3 ps of clock slew at TT against 60 ps (run signoff-spare-3), the worst of the block.
 
-The running sum of each moving-sum unit is the one single-cycle loop of the datapath. Its worst slack is +271.6 ps at SS (run eco-total-3, loop slack script), as in release 1.1. It was +458.9 ps before the threshold swap of release 1.1, which slowed the loop's cells with the rest.
+The running sum of each moving-sum unit is the one single-cycle loop of the datapath. Its worst slack is +271.6 ps at SS (run eco-spare-3, loop slack script), as in releases 1.1 and 1.2. It was +458.9 ps before the threshold swap of release 1.1, which slowed the loop's cells with the rest.
 
 Ports
 =====
@@ -173,7 +176,7 @@ Ports
      -
      -
 
-Inputs are modelled as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded by 4 fF. Hold is checked with a minimum input delay of 0 ps from the mean arrival, and every input keeps at least 23.6 ps at FF in both modes (run eco-total-3, flat timing of the hand-off constraints in ``make views-check``). Outputs keep at least 54.1 ps of hold at FF against a minimum output delay of 0 ps. The block's thinnest hold margin, +14.1 ps at FF, lies inside it (run signoff-total-3). Flat timing of a top can read a block's internal hold a few ps worse than the block alone, so the top should time the block flat at least once.
+Inputs are modelled as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded by 4 fF. Hold is checked with a minimum input delay of 0 ps from the mean arrival, and every input keeps at least 23.9 ps at FF in both modes (run eco-spare-3, flat timing of the hand-off constraints in ``make views-check``). Outputs keep at least 54.6 ps of hold at FF against a minimum output delay of 0 ps. The block's thinnest hold margin, +14.0 ps at FF, lies inside it (run signoff-spare-3). Flat timing of a top can read a block's internal hold a few ps worse than the block alone, so the top should time the block flat at least once.
 
 Resets
 ======
@@ -192,31 +195,47 @@ The block has eight scan chains of SDFH flops, stitched by location, shifted at 
      - clock
      - flops
      - ports
-   * - 0, 2, 4
+   * - 0
      - ``clk``
      - 1,000
-     - ``scan_in[k]``, ``scan_out[k]``
-   * - 1, 3, 5
+     - ``scan_in[0]``, ``scan_out[0]``
+   * - 1
      - ``clk``
      - 1,001
-     - ``scan_in[k]``, ``scan_out[k]``
+     - ``scan_in[1]``, ``scan_out[1]``
+   * - 2
+     - ``clk``
+     - 1,003
+     - ``scan_in[2]``, ``scan_out[2]``
+   * - 3
+     - ``clk``
+     - 1,004
+     - ``scan_in[3]``, ``scan_out[3]``
+   * - 4
+     - ``clk``
+     - 1,000
+     - ``scan_in[4]``, ``scan_out[4]``
+   * - 5
+     - ``clk``
+     - 1,003
+     - ``scan_in[5]``, ``scan_out[5]``
    * - 6
      - ``clk``
-     - 1,094
+     - 1,105
      - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``aclk``
-     - 317
+     - 322
      - ``scan_in[7]``, ``scan_out[7]``
 
-Each flop inverts the shifted bit, since SDFH has only a QN output, so a chain inverts as many times as it has flops (odd for chains 1, 3, 5 and 7). Release 1.2 added the 93 new registers of the peak units to chain 6 and the 93 copies on ``aclk`` to chain 7, each as one link next to them. No chain crosses a clock or needs a lockup latch. The tester switches ``scan_en`` between the last shift edge and the capture edge within 2,500 ps of the ``clk`` edge. In shift mode its tree meets setup by 4.44 ns at SS (run signoff-total-3) and hold by 25.1 ps at FF (run eco-total-3, ``make views-check``). The chain lengths are written to ``scan_chains.txt`` in the build folder, and the scan flush script shifts a pattern through every chain of the final netlist.
+Each flop inverts the shifted bit, since SDFH has only a QN output, so a chain inverts as many times as it has flops (odd for chains 1, 2, 5 and 6). Release 1.2 added the 93 new registers of the peak units to chain 6 and the 93 copies on ``aclk`` to chain 7, each as one link next to them. Release 1.3 added its 24 spare flops between two registers of their own leaf: 3 to chain 2, 3 to chain 3, 2 to chain 5, 11 to chain 6 and 5 to chain 7. No chain crosses a clock or needs a lockup latch. The tester switches ``scan_en`` between the last shift edge and the capture edge within 2,500 ps of the ``clk`` edge. In shift mode its tree meets setup by 4.42 ns at SS (run signoff-spare-3) and hold by 25.1 ps at FF (run eco-total-3, ``make views-check``). The chain lengths are written to ``scan_chains.txt`` in the build folder, and the scan flush script shifts a pattern through every chain of the final netlist.
 
 Power
 =====
 
-The block's supply pins are its M7 straps, 0.544 um wide, running north-south across the whole core in VDD and VSS pairs, 24 of each at a pitch of 10.8 um. M8 and M9 are left empty for the top's grid. The block's static drop is judged with the feed points where an assumed top grid of horizontal M8 straps, VDD and VSS alternating every 10.8 um (a pitch of 21.6 um for each net), crosses the M7 pins of the same net (192 points for each net, listed by ``flow/feed_points.tcl`` in the sign-off configuration). On that grid the block drops 1.64% on VDD and 1.60% on VSS (run signoff-total-3). The 3% budget of each rail is shared between the two levels, so the top's grid down to these points may drop 1.36% at most.
+The block's supply pins are its M7 straps, 0.544 um wide, running north-south across the whole core in VDD and VSS pairs, 24 of each at a pitch of 10.8 um. M8 and M9 are left empty for the top's grid. The block's static drop is judged with the feed points where an assumed top grid of horizontal M8 straps, VDD and VSS alternating every 10.8 um (a pitch of 21.6 um for each net), crosses the M7 pins of the same net (192 points for each net, listed by ``flow/feed_points.tcl`` in the sign-off configuration). On that grid the block drops 1.64% at most (run signoff-spare-3). The 3% budget of each rail is shared between the two levels, so the top's grid down to these points may drop 1.36% at most.
 
-The block takes 85.98 mW at TT on the bench workload (a search at P = 4 with both clocks at speed), 56.51 mW of it in the macros (run signoff-total-3). Leakage is 1.175 mW at TT, and the standard cells leak 169.3 uW at SS and 100 C, static (run eco-total-3). 61,389 of the 66,888 cells are RVT and one is SLVT. The macro figures come from their typical Liberty views, and glitch power is left out.
+The block takes 86.00 mW at TT on the bench workload (a search at P = 4 with both clocks at speed), 56.51 mW of it in the macros (run signoff-spare-3). Leakage is 1.175 mW at TT, and the standard cells leak 171.8 uW at SS and 100 C, static, of which the spares leak 2.16 uW (run eco-spare-3). 62,373 of the 68,087 cells are RVT and one is SLVT. The macro figures come from their typical Liberty views, and glitch power is left out.
 
 Floorplan
 =========

@@ -627,6 +627,8 @@ A spare flop serves only logic on its own clock and gate, so its radius is given
 
 The sequencer's radius is set by one load (``u_sequencer/_366_``) 38 um west of the nearest register of that gate, so no spare flop on its leaves can come nearer.
 
+The gates of the datapath units (correlators, moving sums, CORDICs, delay line, ingress and lag accumulation) get no spare flop, since a fix there is least likely and each leaf that takes one is routed again. A fix that needs a register on one of them has no spare for it.
+
 Each spare flop adds one clock pin (0.48 fF) to its leaf. The clock power that the 24 flops add is taken from the sign-off run's report of each instance.
 
 Protection

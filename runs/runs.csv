@@ -35,3 +35,8 @@ eco,eco-total-3,2026-12-26,25.2,0.0,14.1,,0,24121,third routed ECO of release 1.
 signoff,signoff-total-3,2026-12-26,25.2,0.0,14.1,0,0,24121,signoff/hampi_cpd_total.toml --record on eco-total-3 with the views of 1.2 committed and rebuilt; SIGNOFF PASS (30 passed); clock slew 48.7 ps at TT; own scripts and fault runs pass
 eco,eco-total-3-repeat,2026-12-26,25.2,0.0,14.1,,0,24121,make eco-total into an empty folder (build/hampi_cpd_rep) on the release 1.1 database in 71 min; every ECO database and the final DEF and netlist identical to eco-total-3
 signoff,release-1.2,2026-12-27,25.2,0.0,14.1,0,0,24121,make signoff from a clean clone of d4c874e in 195 min; databases identical to route-4 vt-swap-1 and eco-total-3; views byte for byte as committed; SIGNOFF PASS on 1.0.1 and 1.2; own and ECO scripts and fault runs pass; --release SIGNOFF PASS (31 passed)
+eco,eco-spare-1,2026-12-27,25.1,0.0,14.0,,0,,spare cells on the release 1.2 database; first plan 70 groups and 24 flops (1098 cells); 186 touched and 677 opened nets routed; six gate types 20.09 to 21.55 um from some logic cell (limit 20); spare gates dont_touch kept off the supply nets
+signoff,signoff-spare-1,2026-12-27,25.1,0.0,14.0,0,0,,signoff/hampi_cpd_spare.toml --only on eco-spare-1 without function rtl rebuilt record; frozen grid ir fail (except list not yet written; 1820 supply pins of spare gates on no net); equiv gatesim routing drc lvs slack clocks pass; clock slew 48.5 ps at TT
+eco,eco-spare-2,2026-12-27,,,,,0,,second plan 76 groups (each gate type within 19.5 um) and 24 flops (1188 cells); routed with 0 violations then stopped in the fix pass since its gates were still dont_touch from the placement
+eco,eco-spare-3,2026-12-27,25.1,0.0,14.0,,0,,release 1.3: second plan with the spare gates dont_touch from the finish; 190 touched and 740 opened nets routed; 9 hold buffers on scan links and 2 slew buffers; 32 start cells back to LVT; gate radius up to 19.49 um; flop radius up to 39.99 um
+signoff,signoff-spare-3,2026-12-27,25.1,0.0,14.0,0,0,,signoff/hampi_cpd_spare.toml --record on eco-spare-3 with the views of 1.3 and the spare map committed and rebuilt; SIGNOFF PASS (30 passed); clock slew 57.3 ps at TT; cells added 1123 resized 32 moved 0; nets rerouted 909

@@ -36,6 +36,7 @@ for file in final.odb final.v final_SS.spef; do
 done
 
 # SLVT SHARE: every second logic cell swapped to SLVT
+rm -f "$out/slvt.odb"
 ODB=$build/final.odb DAMAGED=$out/slvt.odb openroad -no_init -exit -log "$out/vt_damage.log" \
   "$root/checks/faults/vt_share_slvt.tcl" >/dev/null 2>&1 || miss "vt_share: the damaged copy could not be written"
 [ -f "$out/slvt.odb" ] &&

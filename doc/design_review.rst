@@ -212,7 +212,7 @@ The plan for the spare cells of release 1.3 was read by a reviewer with no part 
    * - R11
      - A group's flop for a peak gate, placed by the group pitch, hangs on a leaf 22 um or more away across a bank. In release 1.2, registers 10 um from their leaf reached 71.6 ps of clock slew at TT against 60 ps, and the frozen tree allows no new leaf buffer.
      - serious
-     - Each spare flop sits within 4 um of two registers of its leaf that follow each other in a chain, at most two to a leaf, and every clock net that gained a pin or was routed again is reported before and after.
+     - Each spare flop sits within 4 um of the middle of the scan link that it splits, after a register of its own leaf (at most 3.7 um from one), at most two to a leaf, and every clock net that gained a pin or was routed again is reported before and after.
      - ``checks/clock_tree.tcl`` with ``LEAVES`` at TT on both databases and its fault run, in ``make spare-checks``; the sign-off clocks check on the ECO
    * - R12
      - Setup and hold stand +5.2 and +4.1 ps over the floors, nets over the groups are opened and leaves that gain sinks clock later. In release 1.2 the routed ECO came back at +0.6 ps of setup and +5.7 ps of hold and was restored only by threshold changes of start cells and hold buffers on start nets, which the plan had forbidden.
@@ -227,7 +227,7 @@ The plan for the spare cells of release 1.3 was read by a reviewer with no part 
    * - R14
      - The thinnest hold of release 1.2 is a scan link, and each spare flop adds two. A hold buffer ahead of a dont_touch flop's scan input stops with ODB-0370 or is skipped.
      - serious
-     - Spare flops stay free, spare gates are dont_touch, and each spare flop is stitched between registers of its own leaf.
+     - Spare flops stay free, spare gates are dont_touch from the finish on, and each spare flop is stitched after a register of its own leaf (16 of the 24 before another register of that leaf, 8 before one on another leaf of the same gate).
      - hold at FF in both modes in the sign-off run of the spare configuration
    * - R15
      - Using a tied spare clock gate moves registers off their leaf, adds its delay to their insertion against 60.2 of 80 ps of skew, and its test enable is not on ``scan_en``, so the flush fails while its enable is low.

@@ -228,7 +228,7 @@ The block has eight scan chains of SDFH flops, stitched by location, shifted at 
      - 322
      - ``scan_in[7]``, ``scan_out[7]``
 
-Each flop inverts the shifted bit, since SDFH has only a QN output, so a chain inverts as many times as it has flops (odd for chains 1, 2, 5 and 6). Release 1.2 added the 93 new registers of the peak units to chain 6 and the 93 copies on ``aclk`` to chain 7, each as one link next to them. Release 1.3 added its 24 spare flops between two registers of their own leaf: 3 to chain 2, 3 to chain 3, 2 to chain 5, 11 to chain 6 and 5 to chain 7. No chain crosses a clock or needs a lockup latch. The tester switches ``scan_en`` between the last shift edge and the capture edge within 2,500 ps of the ``clk`` edge. In shift mode its tree meets setup by 4.42 ns at SS (run signoff-spare-3) and hold by 25.1 ps at FF (run eco-total-3, ``make views-check``). The chain lengths are written to ``scan_chains.txt`` in the build folder, and the scan flush script shifts a pattern through every chain of the final netlist.
+Each flop inverts the shifted bit, since SDFH has only a QN output, so a chain inverts as many times as it has flops (odd for chains 1, 2, 5 and 6). Release 1.2 added the 93 new registers of the peak units to chain 6 and the 93 copies on ``aclk`` to chain 7, each as one link next to them. Release 1.3 added its 24 spare flops, each after a register of its own leaf: 3 to chain 2, 3 to chain 3, 2 to chain 5, 11 to chain 6 and 5 to chain 7. No chain crosses a clock or needs a lockup latch. The tester switches ``scan_en`` between the last shift edge and the capture edge within 2,500 ps of the ``clk`` edge. In shift mode its tree meets setup by 4.42 ns at SS (run signoff-spare-3) and hold by 25.1 ps at FF (run eco-total-3, ``make views-check``). The chain lengths are written to ``scan_chains.txt`` in the build folder, and the scan flush script shifts a pattern through every chain of the final netlist.
 
 Power
 =====

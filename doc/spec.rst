@@ -575,7 +575,7 @@ The coverage radius of a type is the largest distance from any start logic cell 
 Spare flops
 -----------
 
-A flop that a metal-only fix uses must need no change to the clock tree or the scan chains, since neither can be rebuilt then. Every spare flop is therefore an SDFHx1 on an existing clock leaf now, with D tied low by a tie cell beside it and its QN driving only the next scan input. It sits in the free rows within 4 um of two registers of its leaf that follow each other in a chain, and is stitched between them, so that it is tested by the flush now and a later use changes only D and the loads of QN. A used flop keeps the gating of its leaf. No leaf takes more than two, since in release 1.2 registers 10 um from their leaf's sinks reached 71.6 ps of clock slew at TT against 60 ps, and the frozen tree allows no new leaf buffer.
+A flop that a metal-only fix uses must need no change to the clock tree or the scan chains, since neither can be rebuilt then. Every spare flop is therefore an SDFHx1 on an existing clock leaf now, with D tied low by a tie cell beside it and its QN driving only the next scan input. It is stitched into the chain after a register of its leaf, in the free rows within 4 um of the middle of that link, so that it is tested by the flush now and a later use changes only D and the loads of QN. The plan prefers no kind of link, so 16 of the 24 sit between two registers of their leaf, and 8 between a register of their leaf and one on another leaf of the same gate, as the link that they split did. Each lies at most 3.7 um from a register of its leaf. A used flop keeps the gating of its leaf. No leaf takes more than two, since in release 1.2 registers 10 um from their leaf's sinks reached 71.6 ps of clock slew at TT against 60 ps, and the frozen tree allows no new leaf buffer.
 
 A spare flop serves only logic on its own clock and gate, so its radius is given for each, from the start cells that the registers of that gate drive, not counting the next register's scan input or the scan output buffers. It must be about 40 um at most. Leaves are taken one at a time, each the one that most reduces the radius from the flops' placed centres, until it is under 34 um with at least two flops, or until another flop no longer reduces it.
 

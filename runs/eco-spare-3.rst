@@ -253,3 +253,18 @@ Results
 Scan chains before and after (``checks/scan_flush.sh`` in ``make own-checks``, every chain passing its pattern in exactly its length): 1,000, 1,001, 1,000, 1,001, 1,000, 1,001, 1,094 and 317 flops in release 1.2; 1,000, 1,001, 1,003, 1,004, 1,000, 1,003, 1,105 and 322 in release 1.3.
 
 The project's scripts on the result: ``make own-checks`` (clock trees, SLVT share 0.0% of 68,087 cells, loop slack, floorplan with ``outline_aspect`` reported open, scan flush, four-state reset, leakage 26.4%), ``make spare-checks`` (gates and clock nets above, coverage, placement, power, four-state reset on the patched RTL, four-state spare run, except list) and ``make views-check`` pass.
+
+Findings
+========
+
+- The worst clock slew rose from 48.7 to 57.3 ps at TT, 2.7 ps under the limit, on the peak leaf of hypothesis 2 that was already the worst of release 1.2. The plan has no figure for a leaf's slew, so it could not steer the flop away from that leaf.
+- 16 of the 24 spare flops sit between two registers of their leaf. The other 8 follow a register of their leaf and precede one on another leaf of the same gate, as the link that they split did, since the plan ranks every link of a leaf alike. Each lies at most 3.7 um from a register of its leaf.
+- The first run of ``make own-faults`` on this database failed: the fault script of the threshold check (``checks/faults/vt_share_slvt.tcl``) stopped on a dont_touch spare gate (ODB-0368), and the check then read a damaged copy left from release 1.2. The script now leaves dont_touch cells alone, and ``checks/own_faults.sh`` removes the old copy first.
+- The read-back of the views (``checks/views_readback.py``) first refused the spare map as an unknown file. It now lists the map among the views and compares it with the final DEF, and its fault run fails on a missing map and on a wrong master.
+
+Not checked
+===========
+
+- The clean ``make signoff`` of the release commit and ``signoff run signoff/hampi_cpd_spare.toml --release`` on its build have not been run.
+- ``make bench-nhyp2-total`` was not run again, since the RTL did not change.
+- DRC ran on 94 of the 468 windows, leakage at SS is static with default state probabilities, and the macro figures rest on typical views, as in release 1.2.

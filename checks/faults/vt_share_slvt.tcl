@@ -1,5 +1,6 @@
 # Damaged copy for the fault run of vt_share: every second logic cell is swapped to its SLVT twin,
-# which puts the SLVT share near 50%, over the limit of 28%.
+# which puts the SLVT share near 50%, over the limit of 28%. Dont_touch cells (the spare gates)
+# keep their master.
 proc fail {message} {
   puts "vt_share_slvt: FAIL: $message"
   exit 1
@@ -16,7 +17,7 @@ set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_[LR]$} $name -> base]} continue
-  if {[regexp {^(DECAP|FILLER|TAPCELL)} $name]} continue
+  if {[regexp {^(DECAP|FILLER|TAPCELL)} $name] || [$inst isDoNotTouch]} continue
   if {[incr count] % 2} continue
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
   if {$twin eq "NULL" || $twin eq ""} continue

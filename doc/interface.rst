@@ -59,7 +59,7 @@ Ports
      - out
      - 1
      - clk
-     - the pass that is expected or running (0 first, 1 second)
+     - the pass that is expected or running, 0 while idle and through pass 1 and its drain, rises with ``st_ready`` for pass 2 and falls with ``st_busy``
    * - ``st_busy``
      - out
      - 1
@@ -141,7 +141,7 @@ The stream has no ready signal. The core samples the port in every cycle.
 Registers
 =========
 
-Byte addresses on 12 bits. Address bits 1:0 are ignored. Reads of other addresses return zero with OKAY, and writes to them or to read-only fields are ignored with OKAY. A byte lane whose ``axi_wstrb`` bit is low is not written and clears nothing.
+Byte addresses on 12 bits. Address bits 1:0 are ignored. Reads of other addresses return zero with OKAY, and writes to them or to read-only fields are ignored with OKAY. Bits that the table does not list read 0, and writes to them are ignored. A byte lane whose ``axi_wstrb`` bit is low is not written and clears nothing.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +247,7 @@ START
 A write of 1 to START starts a search, copies CONFIG, sets BUSY and returns OKAY. It is refused with SLVERR, and changes nothing, in these cases:
 
 - BUSY is set.
-- The core is in reset (``rst_n`` low, or in the first ``aclk`` cycle after it rises).
+- ``rst_n`` is low at the ``clk`` edge on which the write takes effect or at either of the two ``clk`` edges before it.
 - PERIODS is outside 1 to 40, or HYP_EN is zero.
 
 A write of 0 to START, or a write that does not strobe byte 0, does nothing and returns OKAY. START does not clear the STATUS bits.
@@ -260,7 +260,7 @@ When a search ends with results, PEAK_h and ANGLE_h are written for every hypoth
 Handshakes
 ----------
 
-The write address and write data channels are accepted independently, one of each at a time, in either order. The write takes effect in the cycle after both are held, and the response follows. A new write is accepted once its response has been taken. Reads are accepted one at a time, and the data is returned from the registers as they stand in the cycle in which the read address is taken. Any ready output can be low in any cycle, so a master must follow the AXI4-Lite rules and wait for it.
+The write address and write data channels are accepted independently, one of each at a time, in either order. The register changes on the first ``aclk`` edge after the edge that completes the later of the AW and W handshakes, which is the edge on which ``axi_bvalid`` rises. A read whose address is taken on that edge returns the old value. A new write is accepted once its response has been taken. Reads are accepted one at a time, and the data is returned from the registers as they stand in the cycle in which the read address is taken. Any ready output can be low in any cycle, so a master must follow the AXI4-Lite rules and wait for it.
 
 Collisions
 ----------
@@ -272,7 +272,7 @@ Collisions
      - outcome
    * - AW before W, or W before AW
      - the write takes effect once both are held, either order gives the same result
-   * - read and write of one register in one cycle
+   * - read address of a register taken on the edge on which a write to it takes effect
      - the read returns the value before the write
    * - W1C of a STATUS bit in the cycle that the core sets it
      - the bit stays set
@@ -290,10 +290,12 @@ Collisions
      - the transfer is dropped, no response is given, all registers return to reset
    * - ``rst_n`` low during a search
      - the search ends, LOST is set, ``irq`` rises if LOST is enabled
+   * - ``rst_n`` falling as a search ends with results
+     - LOST with the previous results if ``rst_n`` is low at the ``aclk`` edge that would load the new results or earlier, otherwise DONE with the new results, never both
    * - ``aresetn`` low during a search
      - the search is aborted, no done event follows, ``st_*`` fall
 
 Reset state
 -----------
 
-While ``aresetn`` is low, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``irq`` are low. While ``rst_n`` is low, ``st_ready``, ``st_pass`` and ``st_busy`` are low. All of them are driven from flops and are known after the reset's minimum length. Transfers are accepted from the first ``aclk`` cycle after ``aresetn`` rises.
+``aresetn`` resets ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid`` and ``irq``, and ``rst_n`` resets ``st_ready``, ``st_pass`` and ``st_busy``. All of them are driven from flops. Each is low from the first edge of its own clock that samples its reset low until the reset rises. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high from the first ``aclk`` edge that samples ``aresetn`` high, so a transfer can complete on the next ``aclk`` edge.

@@ -99,6 +99,24 @@ The core's latencies are fixed. With a source that starts each pass in the first
 
 A source that starts a pass later moves the hand-over to the other ``aclk`` phase, so D2 can then be one edge shorter.
 
+The other fixed latencies that a capture buffer or a driver sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - response
+   * - START takes effect on an ``aclk`` edge
+     - ``st_busy`` and ``st_ready`` rise on the first ``clk`` edge after it
+   * - a sample with a gap or a second pass-start
+     - ``st_busy`` falls on the next ``clk`` edge, and the error bit is set on the first ``aclk`` edge after that
+   * - the end of a search with results
+     - ``st_busy`` falls one or two ``clk`` edges before the ``aclk`` edge that loads the results, sets DONE and clears BUSY
+   * - ``rst_n`` low during a search
+     - LOST is set and BUSY is cleared on the second ``aclk`` edge that samples ``rst_n`` low
+   * - ``aresetn`` low during a search
+     - ``st_*`` fall on the first ``aclk`` edge that samples ``aresetn`` low, with ``aresetn`` inside its input budget of 400 ps after an ``aclk`` edge
+
 Sample stream
 -------------
 
@@ -204,7 +222,7 @@ Both resets are synchronous and active low. Every clock gate is forced open whil
    * - event
      - effect
    * - ``rst_n`` alone
-     - The search stops and ``st_*`` fall. The registers stay readable. If a search was running, LOST is set and ``irq`` rises if enabled. A START is refused with SLVERR while ``rst_n`` is low and in the first ``aclk`` cycle after it rises.
+     - The search stops and ``st_*`` fall. The registers stay readable. If a search was running, LOST is set and ``irq`` rises if enabled. A START is refused with SLVERR if ``rst_n`` is low at the ``clk`` edge on which the write takes effect or at either of the two ``clk`` edges before it.
    * - ``aresetn`` alone
      - The registers and ``irq`` are cleared and no AXI channel accepts a transfer. A search in progress is aborted with no done event.
    * - both

@@ -21,7 +21,7 @@ STREAM_GDS = GDS_DEF=$(1)/final.def GDS_OUT=$(1)/final.gds GDS_TOP=$(TOP) \
   GDS_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(LEF_FILES)" GDS_CELLS="$(CELL_GDS)" \
   GDS_ALLOW_EMPTY='fake.*' klayout -zz -r flow/gds.py
 
-.PHONY: cts groute droute finish gds route eco clock-tree
+.PHONY: cts groute droute finish gds route eco clock-tree crossing-report
 cts: $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 droute: $(BUILD)/9_route.odb
@@ -69,6 +69,16 @@ $(VT_BUILD)/final.odb $(VT_BUILD)/final.def $(VT_BUILD)/final.v &: $(BUILD)/fina
 
 $(VT_BUILD)/final.gds: $(VT_BUILD)/final.def $(STAMPS)/gds.sha
 	$(call STREAM_GDS,$(VT_BUILD))
+
+# Register paths between clk and aclk on the extracted layout of the release, and the pin skew that
+# they allow, one corner a session
+crossing-report: $(RELEASE)/final.odb
+	status=0; \
+	for corner in SS FF; do \
+	  CORNER=$$corner ODB=$(RELEASE)/final.odb SPEF=$(RELEASE)/final_$$corner.spef \
+	    openroad -no_init -exit -log $(RELEASE)/logs/crossing_$$corner.log flow/crossing_report.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Insertion and skew of both trees on the extracted layout of the release, one corner a session
 clock-tree: $(RELEASE)/final.odb

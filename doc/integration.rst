@@ -79,6 +79,32 @@ The port budgets count from the mean clock arrival at the registers. The top mus
      - 189.1 ps
      - 152.2 ps
 
+The block also times its own register paths between the two clocks (the start and done toggles with their copies, the held configuration and results, BUSY and the status flags) with the edges of both clocks at time 0 at their pins. Their worst slacks in functional mode, after the block's uncertainty of 30 ps for setup and 8 ps for hold, are (run crossing-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - endpoints, setup and hold
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - ``clk`` to ``aclk``
+     - 225, 229
+     - +296.2 ps
+     - +58.2 ps
+     - +661.6 ps
+     - +21.1 ps
+   * - ``aclk`` to ``clk``
+     - 18, 18
+     - +480.7 ps
+     - +84.2 ps
+     - +729.0 ps
+     - +23.7 ps
+
+An ``aclk`` edge that reaches its pin late adds to the setup of the ``clk``-to-``aclk`` paths and takes from their hold, and the reverse holds for the ``aclk``-to-``clk`` paths. The rising edge of ``aclk`` may therefore reach its pin at most 21.1 ps after that of ``clk`` and at most 23.7 ps before it at FF, and 58.2 ps after or 84.2 ps before it at SS. Both FF figures are hold slacks. The balance asked above brings ``aclk`` to its pin 4.9 ps after ``clk`` at SS and 11.8 ps after it at FF (from the unrounded means), which lies inside the bound, by 9.4 ps at FF. TT was not timed. The Liberty views model port arcs only, so they carry none of these paths and nothing that ties the ``clk`` pin to the ``aclk`` pin, and a top signed off on the views alone cannot see a miss on them. A miss would lose or double a START or done event. The top's sign-off must therefore time the block flat with these paths at SS and FF, or check the skew between its ``clk`` and ``aclk`` pins against the bound above at each corner. ``make crossing-report`` writes these figures from the release database (``flow/crossing_report.tcl``, one corner a session).
+
 Insertion delay and skew at the register clock pins, from the clock tree script on the extracted layout (run eco-spare-3):
 
 .. list-table::
@@ -128,55 +154,55 @@ Ports
    * - ``smp_*``
      - ``clk``
      - arrive at most 400 ps after the edge
-     - +26.9 ps
-     - +68.6 ps
+     - +32.6 ps
+     - +82.8 ps
    * - ``st_*``
      - ``clk``
      - required at most 450 ps after the edge, driven from flops
-     -
-     -
+     - +97.6 ps
+     - +186.7 ps
    * - ``axi_*`` inputs and outputs
      - ``aclk``
      - 1,100 ps of the 2,034.5 ps period
-     - +22.2 ps
-     - +59.5 ps
+     - +26.8 ps
+     - +56.8 ps
    * - ``irq``
      - ``aclk``
      - 1,000 ps
-     -
-     -
+     - +56.4 ps
+     - +131.3 ps
    * - ``rst_n``
      - ``clk``
      - 400 ps
-     - +29.3 ps
-     - +51.6 ps
+     - +33.1 ps
+     - +59.3 ps
    * - ``aresetn``
      - ``aclk``
      - 400 ps
-     - +32.6 ps
-     - +88.3 ps
+     - +45.4 ps
+     - +116.7 ps
    * - ``scan_in[6:0]``
      - ``clk``
      - 400 ps in functional mode, 2,500 ps in shift mode
-     - +20.8 ps
-     - +74.3 ps
+     - +23.9 ps
+     - +85.4 ps
    * - ``scan_in[7]``
      - ``aclk``
      - as above
-     - +36.8 ps
-     - +79.9 ps
+     - +39.8 ps
+     - +85.7 ps
    * - ``scan_en``
      - ``clk``
      - 2,500 ps in shift mode, held low in functional mode
-     - +23.8 ps
-     - +60.0 ps
+     - +24.7 ps
+     - +66.9 ps
    * - ``scan_out``
      - clock of the chain
      - 450 ps in functional mode, 2,500 ps in shift mode
-     -
-     -
+     - +54.6 ps
+     - +121.5 ps
 
-Inputs are modelled as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded by 4 fF. Hold is checked with a minimum input delay of 0 ps from the mean arrival, and every input keeps at least 23.9 ps at FF in both modes (run eco-spare-3, flat timing of the hand-off constraints in ``make views-check``). Outputs keep at least 54.6 ps of hold at FF against a minimum output delay of 0 ps. The block's thinnest hold margin, +14.0 ps at FF, lies inside it (run signoff-spare-3). Flat timing of a top can read a block's internal hold a few ps worse than the block alone, so the top should time the block flat at least once.
+Inputs are modelled as driven by a ``BUFx2_ASAP7_75t_L`` and outputs as loaded by 4 fF. Hold is checked with a minimum input delay of 0 ps from the mean arrival, and every input keeps at least 23.9 ps at FF in both modes. The hold columns are the worst of both modes in the read-back of the views in ``make views-check`` (run release-1.3), which agrees with flat timing of the hand-off constraints within 0.002 ps. Outputs keep at least 54.6 ps of hold at FF against a minimum output delay of 0 ps. The block's thinnest hold margin, +14.0 ps at FF, lies inside it (run signoff-spare-3). Flat timing of a top can read a block's internal hold a few ps worse than the block alone, so the top should time the block flat at least once.
 
 Resets
 ======
@@ -228,7 +254,7 @@ The block has eight scan chains of SDFH flops, stitched by location, shifted at 
      - 322
      - ``scan_in[7]``, ``scan_out[7]``
 
-Each flop inverts the shifted bit, since SDFH has only a QN output, so a chain inverts as many times as it has flops (odd for chains 1, 2, 5 and 6). Release 1.2 added the 93 new registers of the peak units to chain 6 and the 93 copies on ``aclk`` to chain 7, each as one link next to them. Release 1.3 added its 24 spare flops, each after a register of its own leaf: 3 to chain 2, 3 to chain 3, 2 to chain 5, 11 to chain 6 and 5 to chain 7. No chain crosses a clock or needs a lockup latch. The tester switches ``scan_en`` between the last shift edge and the capture edge within 2,500 ps of the ``clk`` edge. In shift mode its tree meets setup by 4.42 ns at SS (run signoff-spare-3) and hold by 25.1 ps at FF (run eco-total-3, ``make views-check``). The chain lengths are written to ``scan_chains.txt`` in the build folder, and the scan flush script shifts a pattern through every chain of the final netlist.
+Each flop inverts the shifted bit, since SDFH has only a QN output, so a chain inverts as many times as it has flops (odd for chains 1, 2, 5 and 6). Release 1.2 added the 93 new registers of the peak units to chain 6 and the 93 copies on ``aclk`` to chain 7, each as one link next to them. Release 1.3 added its 24 spare flops, each after a register of its own leaf: 3 to chain 2, 3 to chain 3, 2 to chain 5, 11 to chain 6 and 5 to chain 7. No chain crosses a clock or needs a lockup latch. The tester switches ``scan_en`` between the last shift edge and the capture edge within 2,500 ps of the ``clk`` edge. In shift mode its tree meets setup by 4.42 ns at SS (run signoff-spare-3) and hold by 24.7 ps at FF (run release-1.3, ``make views-check``). The chain lengths are written to ``scan_chains.txt`` in the build folder, and the scan flush script shifts a pattern through every chain of the final netlist.
 
 Power
 =====

@@ -125,4 +125,5 @@ Not run
 =======
 
 - Equivalence does not compare the scan outputs, since the RTL ties them low; the scan flush covers the chains.
+- The edge rules of the interface description (Handshakes, the START refusal after ``rst_n``, Reset state and the hand-over row of Collisions) and the latency table of the specification (Search time) were checked once by a simulation probe of the RTL outside the repository, at ``N_HYP`` = 3 and 2. No committed test was written for them. The probe also showed that an ``rst_n`` pulse of one edge, below the minimum length, breaks the START rule, and that an ``aresetn`` that changes outside its input budget takes ``st_*`` low one ``clk`` edge later.
 - The sign-off command runs the bench at ``N_HYP`` = 3 only, since the bench overrides no parameter there. ``make bench-nhyp2`` builds the RTL with ``N_HYP`` = 2 and runs the same twelve runs against cases that the model writes for two hypotheses. All twelve pass, with 29 searches compared and a search time of 31,870 cycles at ``P`` = 4, and the bench fails as it must on the cases for ``N_HYP`` = 3 and on one changed expected word (run record Bench at ``N_HYP`` = 2). Coverage, mutants and gate-level simulation are not run at ``N_HYP`` = 2.

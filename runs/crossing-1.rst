@@ -51,7 +51,7 @@ The ``clk``-to-``aclk`` paths are the held results and status that the register 
 
 Release 1.2 added the TOTAL_h copies on ``aclk`` (93 more ``clk``-to-``aclk`` setup endpoints), and their setup at SS now binds that group. The hold of the configuration paths into the sequencer rose from +10.4 to +22.9 ps at FF between releases 1.0.1 and 1.2. Its cause was not traced. The spares of release 1.3 moved each figure by 7.7 ps at most (setup of the start toggle at SS), and the bounds at FF by under 1 ps.
 
-The integration notes ask the top to balance the capture buffer and the AXI fabric to the mean register arrivals of run signoff-spare-3, which brings ``aclk`` to its pin 4.9 ps after ``clk`` at SS and 11.7 ps after it at FF. That lies inside the bound of release 1.3 at both corners, by 9.4 ps at FF.
+The integration notes ask the top to balance the capture buffer and the AXI fabric to the mean register arrivals of run signoff-spare-3, which brings ``aclk`` to its pin 4.9 ps after ``clk`` at SS and 11.8 ps after it at FF (163.93 against 152.17 ps). That lies inside the bound of release 1.3 at both corners, by 9.4 ps at FF.
 
 Not checked
 ===========

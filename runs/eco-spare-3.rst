@@ -265,6 +265,6 @@ Findings
 Not checked
 ===========
 
-- The clean ``make signoff`` of the release commit and ``signoff run signoff/hampi_cpd_spare.toml --release`` on its build have not been run. ``make signoff`` ran as one target on the working build folder, where every database was already built (run signoff-spare-4): exit 0 after 72 minutes, the views byte for byte as committed, SIGNOFF PASS on release 1.0.1 (29 passed) and on release 1.3 (31 passed, record within 2% of ``runs/signoff.csv``), all eight steps passing and ``outline_aspect`` reported open.
+- When this record was written, the clean ``make signoff`` of the release commit and ``signoff run signoff/hampi_cpd_spare.toml --release`` on its build had not been run. Run release-1.3 then ran both: the clean ``make signoff`` exited 0 with every figure of this run repeated, and ``--release`` gave SIGNOFF PASS. Before it, ``make signoff`` ran as one target on the working build folder, where every database was already built (run signoff-spare-4): exit 0 after 72 minutes, the views byte for byte as committed, SIGNOFF PASS on release 1.0.1 (29 passed) and on release 1.3 (31 passed, record within 2% of ``runs/signoff.csv``), all eight steps passing and ``outline_aspect`` reported open.
 - ``make bench-nhyp2-total`` was not run again, since the RTL did not change.
 - DRC ran on 94 of the 468 windows, leakage at SS is static with default state probabilities, and the macro figures rest on typical views, as in release 1.2.

@@ -42,3 +42,4 @@ eco,eco-spare-3,2026-12-27,25.1,0.0,14.0,,0,,release 1.3: second plan with the s
 signoff,signoff-spare-3,2026-12-27,25.1,0.0,14.0,0,0,,signoff/hampi_cpd_spare.toml --record on eco-spare-3 with the views of 1.3 and the spare map committed and rebuilt; SIGNOFF PASS (30 passed); clock slew 57.3 ps at TT; cells added 1123 resized 32 moved 0; nets rerouted 909
 signoff,signoff-spare-4,2026-12-27,25.1,0.0,14.0,0,0,,make signoff as one target on the working build with every database built in 72 min; views byte for byte as committed; SIGNOFF PASS on 1.0.1 (29 passed) and 1.3 (31 passed with record); own and spare scripts and fault runs pass; outline_aspect open
 report,crossing-1,2026-12-27,,,21.1,,,,register paths between clk and aclk on release 1.3 (clean build of 192d3ef) at SS and FF; worst hold clk to aclk +21.1 ps and aclk to clk +23.7 ps at FF; aclk may reach its pin 21.1 ps after clk or 23.7 ps before it at FF
+signoff,release-1.3,2026-12-27,25.1,0.0,14.0,0,0,,clean make signoff of 192d3ef from an empty build folder with an empty HOME in 290 min (1.0.1 1.1 and 1.2 with the checksums of their release records; 1.3 with every figure of signoff-spare-3; views byte for byte); signoff/hampi_cpd_spare.toml --release on that build SIGNOFF PASS (31 passed); outline_aspect open
